@@ -12,6 +12,9 @@ STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/mvf_fitter/base
 REPORTS := $(WORK)/reports/asap7/mvf_fitter/base
 NUM_CORES := 4
+# The clock tree and routing stages run on more threads. Both counts are
+# fixed, because the placer and the router repeat exactly only at a fixed count.
+ROUTE_CORES := 8
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 
@@ -21,20 +24,24 @@ MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/con
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # FLOW_ARGS passes trial settings to ORFS, and a change in it reruns every stage.
-ORFS = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
+ORFS_CALL = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+	DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+ORFS = $(ORFS_CALL) NUM_CORES=$(NUM_CORES)
+ORFS_ROUTE = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
 
 # The library lists come from the set-up script, which runs on every call.
 -include $(WORK)/platform.mk
 
 # STAGE INPUTS
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk $(wildcard flow/synth*.tcl)
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk
 SDC_INPUTS = constraints/mvf_fitter_func.sdc
-PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/post_cts.tcl
-FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) flow/place_timing.tcl, \
+PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl
+CTS_INPUTS = flow/tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
+ROUTE_INPUTS = $(SDC_INPUTS)
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) \
+	flow/place_timing.tcl flow/layout_picture.py, \
 	$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)))
 
 # Each stage keeps a checksum of its inputs and reruns when that changes, not
@@ -46,7 +53,8 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts ci ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff own-checks check-vt-final check-floorplan-routed \
+	clock-report scan-shift ci ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
 # LIBRARY SET-UP
@@ -109,11 +117,39 @@ $(STAMPS)/cts.sum: FORCE
 	$(call checksum,$(CTS_INPUTS) $(SDC_INPUTS),$(DONT_USE) $(FLOW_ARGS))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
-	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(ORFS_ROUTE) clean_cts
+	$(ORFS_ROUTE) do-cts
 	touch $@
 
 cts: $(STAMPS)/cts.done
+
+# ROUTING
+# Global routing repairs timing again and must end without overflow, which
+# the stage itself checks. Detailed routing, antenna repair and filler follow.
+$(STAMPS)/grt.sum: FORCE
+	$(call checksum,$(ROUTE_INPUTS),$(DONT_USE) $(FLOW_ARGS))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
+	$(ORFS_ROUTE) clean_route
+	$(ORFS_ROUTE) do-grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+
+# FINAL DATABASE AND GDS
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-finish
+	$(ORFS_ROUTE) do-gds
+	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/6_final.odb | tee $(REPORTS)/final_vt.txt
+	touch $@
+
+final: $(STAMPS)/final.done
 
 # CHECKS
 check-vt: $(STAMPS)/place.done
@@ -139,6 +175,35 @@ ci:
 clean:
 	rm -rf $(WORK)
 
+# SIGN-OFF
+# The whole sign-off command and every own check run, and the target fails
+# when any of them fails.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: $(STAMPS)/final.done
+	status=0; \
+	signoff run signoff/mvf_fitter.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # OWN CHECKS
+own-checks: check-vt-final check-floorplan-routed clock-report scan-shift reset-xsim
+
+check-vt-final: $(STAMPS)/final.done
+	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/6_final.odb
+
+check-floorplan-routed: $(STAMPS)/final.done
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(RESULTS)/6_final.odb \
+		--plan $(WORK)/objects/asap7/mvf_fitter/base/floorplan/floorplan.json --stage routed --chains \
+		--setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+clock-report: $(STAMPS)/final.done
+	PROJECT_DIR=$(PROJECT) MVF_ODB=$(RESULTS)/6_final.odb MVF_SPEF=$(RESULTS)/6_final.spef \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_report.tcl \
+		2>&1 | tee $(REPORTS)/clock_report.log
+
+scan-shift: $(STAMPS)/final.done
+	$(PYTHON_EXE) scripts/scan_shift.py $(RESULTS)/6_final.v build/scan_shift --jobs $(NUM_CORES)
+
 reset-xsim:
 	sh scripts/reset_xsim.sh

@@ -58,13 +58,12 @@ set_input_delay {*}$core_clock -max 550 [get_ports out_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports out_ready]
 
 # SCAN PATHS
-# scan_in and the lockup latches carry data only while scan_en is 1. Where
-# a chain changes clock they are bounded like the other crossings, because
-# mission mode never uses these paths as synchronous ones.
-set_input_delay {*}$core_clock -max 550 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
+# scan_in and the lockup latches carry data only while scan_en is 1, which
+# mission mode never sets. scan_in is bounded like the resets, as an
+# asynchronous input, because one chain starts in clk_rx and a budget from
+# the clk_core tree would count that tree's latency into a clk_rx path.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {

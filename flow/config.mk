@@ -36,13 +36,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 
-# CLOCK TREE
-# Port budgets count from the built tree, so the SDC is sourced again after
-# clock_tree_synthesis and repair runs from the hook instead of the stage.
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20                # ps, the unit of the SDC
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export MVF_SDC_FILE = $(SDC_FILE)
-
+include $(FLOW_DIR)/tree.mk
 -include $(FLOW_DIR)/floorplan.mk

@@ -1,10 +1,14 @@
 include = "signoff/mvf_fitter.limits.toml"
 design = "design.json"
 
+# The flow's work folder; a trial build elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/mvf_fitter/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mvf_fitter/base/6_final.odb"
-gds = "build/flow/results/asap7/mvf_fitter/base/6_final.gds"
+synth = "$flow/results/asap7/mvf_fitter/base/1_2_yosys.v"
+odb = "$flow/results/asap7/mvf_fitter/base/6_final.odb"
+gds = "$flow/results/asap7/mvf_fitter/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -70,13 +74,6 @@ load_ff = 5
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.55]              # read only while scan_en is 1
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
