@@ -103,9 +103,13 @@ floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: FORCE
 	$(call checksum,$(PLACE_INPUTS),$(DONT_USE) $(FLOW_ARGS))
 
+# Placement ends with the flow's optional timing repair, whose database
+# replaces the detailed placement as the stage's result.
 $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(ORFS) clean_place
 	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/3_place.odb \
 		| tee $(REPORTS)/place_vt.txt
 	touch $@

@@ -224,6 +224,17 @@ Each reset is asserted asynchronously and released through ``mvf_reset_sync`` in
 Both sides of the FIFO are reset from the AND of the two reset ports, and the read side waits until the write side's release has come back through a synchronizer.
 The behaviour of each reset and its minimum length of 12 ns are given in the interface document.
 
+Clock tree
+----------
+
+Both trees are built by the flow's tree builder from LVT buffers (BUFx12, BUFx8, BUFx4), with the clock wires estimated on M5.
+``clk_core`` enters at the north edge next to the notch and ``clk_rx`` at the west edge.
+The eight SRAM clock pins are taken off before the tree is built and joined afterwards to the leaf net of the nearest ungated register, so that the macros are clocked with the registers that read them.
+
+``clk_core`` has 73 clock gates, and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
+``flow/clock_balance.tcl`` therefore moves each gate after the tree is built. A gate whose registers are late on average takes its clock from an earlier net of the register tree within 80 um, and an early gate gets buffers in front of it, until the mean arrival at its registers is within 8 ps of the ungated registers' mean.
+Port budgets count from the mean arrival at the registers, so the SDC is read again after the tree, and setup and hold are repaired against it.
+
 Test
 ----
 

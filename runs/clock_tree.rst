@@ -1,0 +1,55 @@
+Clock tree and the gated groups
+===============================
+
+Runs ``cts-k9-r1`` (commit 3a525c3 with the clock tree hooks of 68bc1ce but not yet the balancing) and ``route-k9-r4`` (68bc1ce), both from the global placement of ``place-k9-split``'s RTL.
+Figures are the flow's own, at SS with placement parasitics after the tree, and group means are the late arrival at the registers averaged over each clock gate's registers.
+
+Cause
+-----
+
+``clk_core`` has 73 clock gates, one for each group of registers that holds most of the time (sums, divider, positions, configuration, queue entries, output buffer).
+The tree builder puts the gates on a tree of their own and balances it against the register tree with delay buffers, but it misjudges the gated subtrees::
+
+  [INFO CTS-0011]  Clock net "clk_core" for macros has 73 sinks.
+  [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 13934 sinks.
+
+In ``cts-k9-r1`` the means of the gated groups lay between 429 ps (``u_sequencer.record_clk``) and 549 ps (lane 6's position register), against 495 ps for the ungated registers, and the latency at SS ran from 394 to 592 ps.
+Scan chains, stitched by location, cross from group to group, so most of the 15,898 hold misses were on SI pins.
+Repair inserted 13,024 hold buffers (5.5% more area) and still ended at -76 ps::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 13024 hold buffers.
+  worst slack max -16.39
+  worst slack min -76.41
+
+The same run routed ``scan_en`` as one net of 19,114 terminals, because func holds it at 0 by case analysis and repair_design leaves such a net alone.
+Global routing had not ended its overflow iterations after 25 minutes, and the run was stopped.
+
+Fixes
+-----
+
+- ``flow/clock_balance.tcl`` runs after the tree and before repair. A gate whose registers are late takes its clock from an earlier net of the register tree within 80 um, and an early gate gets BUFx4 buffers in front of it, one at a time, until its mean is within 8 ps of the ungated registers' mean. Tree buffers left without a load are removed. Two rounds are run.
+- The eight SRAM clock pins are taken off before the tree and joined to the leaf net of the nearest ungated register afterwards (``flow/pre_cts.tcl``, ``flow/post_cts.tcl``).
+- ``flow/pre_resize.tcl`` lifts the case analysis on ``scan_en`` and ``test_mode`` for the placement's repair_design, which then buffers both nets (1,817 buffers in 39 nets).
+
+Results
+-------
+
+==========================================  ==============  ==============
+figure                                      cts-k9-r1       route-k9-r4
+==========================================  ==============  ==============
+spread of group means after the tree        128 ps          114.8 ps
+spread of group means after balancing       not balanced    23.8 ps
+gates moved, buffers added                  --              48, 90
+setup WNS before repair                     -112 ps         -96 ps
+hold WNS before repair                      -135 ps         -46 ps
+hold buffers inserted                       13,024          683
+setup WNS after repair                      -16 ps          -3 ps
+hold WNS after repair                       -76 ps          -28 ps
+==========================================  ==============  ==============
+
+Open
+----
+
+The ungated register tree still spreads by about 70 ps from register to register, and the worst hold paths after the tree are SI paths between a register early in that tree and one of a late gated group, 120 ps apart (``g_lane[4].u_lane.weight_q[0]`` to ``g_lane[7].u_lane.sum_p[25]``, -40.7 ps at SS after repair).
+Repair stopped inserting buffers on such paths with RSZ-0064, and why it does is not found.
