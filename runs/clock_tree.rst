@@ -48,6 +48,18 @@ setup WNS after repair                      -16 ps          -3 ps
 hold WNS after repair                       -76 ps          -28 ps
 ==========================================  ==============  ==============
 
+Global routing
+--------------
+
+``route-k9-r4`` routed globally without overflow, in 40 s, with M2 the fullest layer::
+
+  M2             1112589        405617           36.46%             0 /  0 /  0
+  Total          6607093       1103766           16.71%             0 /  0 /  0
+
+Repair at global routing left setup at -18.6 ps on six endpoints (TNS -0.052 ns), all in lane 5's weight product.
+Hold repair with the 20 ps margin found 4,194 endpoints and had brought hold from -27.5 to -3.9 ps after the first 1,000 of them, in about 15 minutes, with 2,041 buffers.
+The run was stopped there and the stage restarted with a margin of 5 ps, which ``make grt`` now uses.
+
 Open
 ----
 

@@ -2,17 +2,22 @@ Runs
 ====
 
 Placement figures are func setup and hold at SS from ``make place-timing`` (ideal clocks, placement parasitics), unless marked GP (the flow's own report after global placement, before repair).
-No run has reached the clock tree or routing, so overflow and DRC have no figure yet.
+Figures marked CTS or GRT are the flow's own after the repair of that stage, with propagated clocks and the placement or global-route estimate of the wires.
+No run has reached detailed routing, so DRC has no figure yet.
 
-==================  =====================================  ==================  =========  =========  =========  ==========  =====  ==============
-run                 commit                                 stage reached       WNS (ns)   TNS (ns)   hold (ns)  overflow    DRC    cell area um2
-==================  =====================================  ==================  =========  =========  =========  ==========  =====  ==============
-synth-k12           846b2ca, K = 12                        synthesis           --         --         --         --          --     23,199
-place-k12           846b2ca, K = 12                        detailed placement  -0.191     -39.1      0.018      not run     not    22,831
-place-k9            c86f408                                detailed placement  -0.129     -23.2      0.018      not run     not    18,019
-place-k9-booth      82a5e96, ``synth -booth``              global placement    -0.086 GP  -5.31 GP   --         not run     not    20,561 synth
-place-k9-split      82a5e96                                detailed placement  -0.066     -2.76      0.018      not run     not    17,903
-place-k9-copies     9ede0d9                                detailed placement  -0.123     -28.4      0.018      not run     not    18,843 synth
-==================  =====================================  ==================  =========  =========  =========  ==========  =====  ==============
+===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
+run              commit                            stage reached          WNS (ns)    TNS (ns)    hold (ns)   overflow   DRC  cell area um2
+===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
+synth-k12        846b2ca, K = 12                   synthesis              --          --          --          --         --   23,199
+place-k12        846b2ca, K = 12                   detailed placement     -0.191      -39.1       0.018       not run    not  22,831
+place-k9         c86f408                           detailed placement     -0.129      -23.2       0.018       not run    not  18,019
+place-k9-booth   82a5e96, ``synth -booth``         global placement       -0.086 GP   -5.31 GP    --          not run    not  20,561 synth
+place-k9-split   82a5e96                           detailed placement     -0.066      -2.76       0.018       not run    not  17,903
+place-k9-copies  9ede0d9                           detailed placement     -0.123      -28.4       0.018       not run    not  18,843 synth
+synth-k9-abc     9ede0d9, ABC delay target 850 ps  synthesis              --          --          --          --         --   18,843 synth
+cts-k9-r1        3a525c3 with the tree hooks       global route, stopped  -0.016 CTS  --          -0.076 CTS  not ended  not  +5.5% in hold buffers
+place-k9-repair  86d7fc3                           placement repair       -0.003      -0.014      0.018       not run    not  not read
+route-k9-r4      68bc1ce                           global route           -0.019 GRT  -0.052 GRT  -0.004 GRT  0          not  +0.6% in repair
+===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
-Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), and the testbench's coverage and mutants (``verification.rst``).
+Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), and the synthesis delay target and placement repair (``place_repair.rst``).

@@ -23,15 +23,23 @@ report_clock_skew -setup -include_internal_latency -digits 1
 report_clock_skew -hold -include_internal_latency -digits 1
 
 # PORT REGISTERS
-# The launching register's clock pin is the first point of each path, and
-# its arrival there is the register's insertion delay.
-proc register_arrival {cell} {
-  set path_end [lindex [find_timing_paths -from $cell -path_delay max -group_path_count 1] 0]
-  if {$path_end eq ""} {
-    error "clock_report: no path starts at [get_full_name $cell]"
+# Arrivals are the late rising edge at each register's clock pin, against
+# the mean over every register of the same clock.
+proc clock_pin_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    error "clock_report: no clock reaches [get_full_name $pin]"
   }
-  set point [lindex [get_property $path_end points] 0]
-  return [expr {[get_property $point arrival] * 1e9}]
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      return $pin
+    }
+  }
+  error "clock_report: [get_full_name $cell] has no clock pin"
 }
 
 proc port_registers {direction ports} {
@@ -55,8 +63,20 @@ proc port_registers {direction ports} {
   return $registers
 }
 
+sta::worst_slack_cmd max
+set means [dict create]
+foreach clock {clk_core clk_rx} {
+  set total 0.0
+  set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+  foreach pin $pins {
+    set total [expr {$total + [clock_pin_arrival $pin]}]
+  }
+  dict set means $clock [expr {$total / [llength $pins]}]
+  puts [format "%s: mean late arrival %.3f ns over %d register clock pins" $clock [dict get $means $clock] [llength $pins]]
+}
+
 set failed 0
-puts [format "%-34s %-9s %9s %9s %9s %9s" "port group" clock registers min_ns max_ns spread_ps]
+puts [format "%-22s %-9s %9s %9s %9s %14s" "port group" clock registers min_ns max_ns off_mean_ps]
 foreach {name direction clock pattern} {
   "rx_valid rx_data"   in  clk_rx   {rx_valid rx_data[*]}
   "out_ready"          in  clk_core {out_ready}
@@ -70,12 +90,13 @@ foreach {name direction clock pattern} {
   }
   set arrivals {}
   dict for {register cell} $registers {
-    lappend arrivals [register_arrival $cell]
+    lappend arrivals [clock_pin_arrival [register_clock_pin $cell]]
   }
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  puts [format "%-34s %-9s %9d %9.3f %9.3f %9.1f" $name $clock [dict size $registers] \
-    $low $high [expr {($high - $low) * 1000}]]
+  set mean [dict get $means $clock]
+  set off [expr {max(abs($high - $mean), abs($low - $mean)) * 1000}]
+  puts [format "%-22s %-9s %9d %9.3f %9.3f %14.1f" $name $clock [dict size $registers] $low $high $off]
 }
 if {$failed} {
   exit 1

@@ -1,5 +1,7 @@
-include = "signoff/mvf_fitter.limits.toml"
+include = ["signoff/mvf_fitter.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Tool time-outs are tripled for a flat block of 140,000 cells.
+patience = 3
 
 # The flow's work folder; a trial build elsewhere is judged with -D flow=FOLDER.
 [vars]
