@@ -37,7 +37,7 @@ ORFS_ROUTE = $(ORFS_CALL) NUM_CORES=$(ROUTE_CORES)
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk
 SDC_INPUTS = constraints/mvf_fitter_func.sdc
-PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl flow/pre_place_repair.tcl
 CTS_INPUTS = flow/tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 ROUTE_INPUTS = $(SDC_INPUTS)
 FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) \

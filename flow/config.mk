@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/pre_place_repair.tcl
 
 include $(FLOW_DIR)/tree.mk
 -include $(FLOW_DIR)/floorplan.mk

@@ -20,4 +20,4 @@ place-k9-repair  86d7fc3                           placement repair       -0.003
 route-k9-r4      68bc1ce                           global route           -0.019 GRT  -0.052 GRT  -0.004 GRT  0          not  +0.6% in repair
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
-Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), and the synthesis delay target and placement repair (``place_repair.rst``).
+Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), and the scan shift simulation (``scan_shift.rst``).
