@@ -256,6 +256,7 @@ The die is the box, and the notch has no rows, a hard placement blockage and rou
 - box 315.9 x 210.6 um, notch 189.5 x 105.3 um.
 
 The numbers above are those of run ``place-k9``. The outline follows the netlist until RTL freeze, when it is fixed.
+For the netlist of run ``place-k9-split`` the script gives a box of 319.1 x 212.8 um, and after the tree, repair and global routing (run ``route-k9-r4``) the standard cells with taps take 20,428 um2, which is 50.2% of the L with the macros.
 Utilization is measured over the L by ``scripts/check_floorplan.py``. The sign-off command divides by the box, which gives about 0.7 of our figure, and both are reported.
 
 - The weight store sits in the southwest along the south edge, as three mirrored pairs whose pin edges face 17.2 um channels (15 um of rows after the halos). Bank b of buffer A pairs with bank b of buffer B, since the same four lanes write both.

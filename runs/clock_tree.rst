@@ -59,6 +59,25 @@ Global routing
 Repair at global routing left setup at -18.6 ps on six endpoints (TNS -0.052 ns), all in lane 5's weight product.
 Hold repair with the 20 ps margin found 4,194 endpoints and had brought hold from -27.5 to -3.9 ps after the first 1,000 of them, in about 15 minutes, with 2,041 buffers.
 The run was stopped there and the stage restarted with a margin of 5 ps, which ``make grt`` now uses.
+With that margin, 856 endpoints needed hold repair, and the stage ended in 46 minutes of repair with no hold miss::
+
+  final |  0 |  1048 |  0 |  +0.3% |  5.002 |  0.000 | u_output.g_entry[2].entry_value[61]$_DFF_P_/SI
+  [INFO RSZ-0032] Inserted 1048 hold buffers.
+  [INFO ANT-0002] Found 0 net violations.
+
+=============================================  ===========================
+figure at the end of global routing            route-k9-r4, 5 ps margin
+=============================================  ===========================
+setup WNS, TNS at SS (global-route estimate)   -0.019 ns, -0.077 ns
+hold WNS                                       +0.005 ns
+setup and hold buffers of this stage           802, 1,048
+instances, standard-cell area with taps        154,726, 20,428 um2
+utilization over the L, over the core box      50.2%, 34.9%
+densest 10.8 um bin                            77% (49 of 360 bins above 60%)
+antenna violations                             0
+=============================================  ===========================
+
+The density rule of 60% holds at global placement, before the tree; the bins above it at this stage are filled by tree, repair and hold buffers.
 
 Open
 ----

@@ -17,6 +17,7 @@ Figures are from the runs named, at the commit named (table in `runs/runs.rst`).
 | clk_core at SS, placed setup WNS | within 5% of 1.176 ns (-0.059 ns) | -0.003 ns | `place-k9-repair`, 86d7fc3 |
 | clk_core at SS, placed setup TNS | 0 at sign-off | -0.014 ns | `place-k9-repair`, 86d7fc3 |
 | setup and hold at SS after the tree and repair | >= 0 | -0.003 ns setup, -0.028 ns hold | `route-k9-r4`, 68bc1ce |
+| setup and hold at SS after global-route repair | >= 0 | -0.019 ns setup (TNS -0.077 ns), +0.005 ns hold | `route-k9-r4`, 68bc1ce with the 5 ps margin of 8ef9b79 |
 | clk_core tree | built from the north edge | latency 0.38 to 0.53 ns, 0.155 ns between extremes, gated group means within 24 ps | `route-k9-r4`, 68bc1ce |
 | port registers near the mean arrival | 5% of the period or 30 ps | 5.3 ps (rx), 11.6 ps (out) | `scripts/clock_report.tcl`, `route-k9-r4` |
 | global-route overflow | 0 | 0 | `route-k9-r4`, 68bc1ce |
@@ -24,8 +25,9 @@ Figures are from the runs named, at the commit named (table in `runs/runs.rst`).
 | iteration turnaround | <= 48 cycles (`bench_max_turnaround_cycles`) | 40 | bench, 77caefe |
 | SLVT instances | 0 | 0 | `scripts/check_vt.py`, `place-k9-repair`, 86d7fc3 |
 | LVT share of cell area | reported | 44.0% | `place-k9-repair`, 86d7fc3 |
-| utilization over the L | 50% at routing | 45.6% (placed) | `scripts/check_floorplan.py`, 68bc1ce |
-| utilization over the box (sign-off tool's figure) | reported | 31.7% (placed) | `scripts/check_floorplan.py`, 68bc1ce |
+| utilization over the L | 50% at routing | 45.6% placed, 50.2% after global routing | `scripts/check_floorplan.py`, 68bc1ce, `route-k9-r4` |
+| utilization over the box (sign-off tool's figure) | reported | 31.7% placed, 34.9% after global routing | `scripts/check_floorplan.py`, 68bc1ce, `route-k9-r4` |
+| antenna at global routing | no violation | 0 nets | `route-k9-r4` |
 | region density at global placement | <= 60% | 56% (10.8 um bins) | `place-k9-split`, 82a5e96 |
 | cells | about 50,000 planned, 100,000 ceiling | 123,147 after synthesis | `place-k9-split`, 82a5e96 |
 | scan chains | 12, balanced | 12 of 1,586 flops, shift simulation passes | `scripts/scan_shift.py` on the tree's netlist, `route-k9-r4` |
@@ -50,8 +52,8 @@ Closed:
 Open:
 
 - detailed routing, antenna repair, the GDS and the whole `signoff run` in both modes at every corner. `make signoff` is written for them but has not run through; every check that needs them stands in `signoff/pending`.
-- hold after the tree is -28 ps at SS on SI paths between an early ungated register and a late gated group; the ungated register tree itself spreads by about 70 ps, and repair stops on these paths with RSZ-0064 (`runs/clock_tree.rst`).
-- RTL freeze and the outline for 50% utilization over the L have not been declared.
+- setup after global-route repair is -19 ps on six endpoints of lane 5's weight product, which detailed routing and extraction have still to confirm; the ungated register tree spreads by about 70 ps, which costs hold buffers on SI paths (`runs/clock_tree.rst`).
+- RTL freeze has not been declared. The present outline (box 319.1 by 212.8 um) reaches 50.2% over the L after global routing, so it is the candidate outline for the freeze, once routing confirms the area.
 - the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it, with no placement guidance yet.
 - CI takes about 65 minutes (the flow through placement and its repair is most of it), over the 20 minutes aimed at.
