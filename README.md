@@ -4,9 +4,9 @@
 It takes events of up to 192 tracks from the link on `clk_rx`, runs six iterations of deterministic annealing in z over K = 9 vertex lanes on `clk_core`, and sends vertex records and per-track association words on a valid/ready stream.
 It is one flat block on ASAP7 with the SLVT cells removed, at 850 MHz, with eight SRAM macros on an L-shaped outline whose northeast corner is left free for the chip's timing receiver.
 
-![placed layout](runs/place_k9.png)
+![layout after global routing](runs/route_k9_r4_grt.png)
 
-The picture is the placed database of run `place-k9-split` (commit 82a5e96), drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the normalizer's in black, the FIFO and ingest in navy, and the notch empty.
+The picture is the database of run `route-k9-r4` after the clock tree and global routing (commit 68bc1ce), drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the normalizer's in black, the FIFO and ingest in navy, other cells in light grey, and the notch empty.
 
 ## Targets and results
 
