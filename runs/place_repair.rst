@@ -37,3 +37,4 @@ The step is now part of ``make place``, and its database is the stage's result.
 It reads the committed SDC again first (``flow/pre_place_repair.tcl``), as the run above did: the SDC that synthesis wrote has no exceptions for the lockup latches, which stitching adds later, and with it the step began at -0.204 ns on a lockup latch's path into clk_core.
 The repair's own figure (+0.029 ns) differs from ours because ORFS times both corners with its written copy of the SDC.
 It adds about 15 minutes to CI.
+A clean clone of b7eada4 under ``make ci`` (run ``ci-b7eada4``), with the SDC read again by the hook, placed at -0.007 ns and -0.115 ns, the floorplan check passed, and ``signoff run --early`` gave SIGNOFF PARTIAL with sdc, constrained, exceptions and placement passed; the whole CI run took 70 minutes.

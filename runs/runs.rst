@@ -18,6 +18,7 @@ synth-k9-abc     9ede0d9, ABC delay target 850 ps  synthesis              --    
 cts-k9-r1        3a525c3 with the tree hooks       global route, stopped  -0.016 CTS  --          -0.076 CTS  not ended  not  +5.5% in hold buffers
 place-k9-repair  86d7fc3                           placement repair       -0.003      -0.014      0.018       not run    not  not read
 route-k9-r4      68bc1ce                           global route           -0.019 GRT  -0.077 GRT  0.005 GRT   0          not  20,428 at GRT
+ci-b7eada4       b7eada4, clean ``make ci``        placement repair       -0.007      -0.115      0.018       not run    not  not read
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
 Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), and the scan shift simulation (``scan_shift.rst``).

@@ -14,8 +14,8 @@ Figures are from the runs named, at the commit named (table in `runs/runs.rst`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| clk_core at SS, placed setup WNS | within 5% of 1.176 ns (-0.059 ns) | -0.003 ns | `place-k9-repair`, 86d7fc3 |
-| clk_core at SS, placed setup TNS | 0 at sign-off | -0.014 ns | `place-k9-repair`, 86d7fc3 |
+| clk_core at SS, placed setup WNS | within 5% of 1.176 ns (-0.059 ns) | -0.007 ns | `ci-b7eada4` (`make ci` on a clean clone), b7eada4 |
+| clk_core at SS, placed setup TNS | 0 at sign-off | -0.115 ns | `ci-b7eada4`, b7eada4 |
 | setup and hold at SS after the tree and repair | >= 0 | -0.003 ns setup, -0.028 ns hold | `route-k9-r4`, 68bc1ce |
 | setup and hold at SS after global-route repair | >= 0 | -0.019 ns setup (TNS -0.077 ns), +0.005 ns hold | `route-k9-r4`, 68bc1ce with the 5 ps margin of 8ef9b79 |
 | clk_core tree | built from the north edge | latency 0.38 to 0.53 ns, 0.155 ns between extremes, gated group means within 24 ps | `route-k9-r4`, 68bc1ce |
@@ -56,7 +56,7 @@ Open:
 - RTL freeze has not been declared. The present outline (box 319.1 by 212.8 um) reaches 50.2% over the L after global routing, so it is the candidate outline for the freeze, once routing confirms the area.
 - the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it, with no placement guidance yet.
-- CI takes about 65 minutes (the flow through placement and its repair is most of it), over the 20 minutes aimed at.
+- CI takes about 70 minutes (run `ci-b7eada4`; the flow through placement and its repair is most of it), over the 20 minutes aimed at.
 - two scan paths (`scan_stitch.tcl`'s chain-balance and chain-fit errors) have not been seen to fire on a bad input.
 
 ## Building and testing
