@@ -79,6 +79,19 @@ antenna violations                             0
 
 The density rule of 60% holds at global placement, before the tree; the bins above it at this stage are filled by tree, repair and hold buffers.
 
+Detailed routing
+----------------
+
+Detailed routing of ``route-k9-r4`` (10 threads) stopped after 18 minutes, at 20% of the first iteration, with a peak of 33.8 GB::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net u_weight_store.g_buffer\[0\].g_bank\[0\].u_sram.macro_out\[15\] in worker of routeBox ( 7980 7980 ) ( 11970 11970 ).
+  [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_0_clk_core_regs in worker of routeBox ( 7980 39900 ) ( 11970 43890 ).
+  Error: detail_route.tcl, 54 DRT-0255
+
+All seven failing nets end at the east pin edge of the westmost weight macro (x = 9.44 um), where rows begin 1.08 um from the macro and hold, repair and clock buffers stand in the first sites.
+The other five weight macros, with the same orientation or its mirror, gave no such error.
+The cause is not confirmed. The next step is a wider keep-out in front of each macro's pin edge, so that every pin has an escape on M4 and M5.
+
 Open
 ----
 

@@ -3,7 +3,7 @@ Runs
 
 Placement figures are func setup and hold at SS from ``make place-timing`` (ideal clocks, placement parasitics), unless marked GP (the flow's own report after global placement, before repair).
 Figures marked CTS or GRT are the flow's own after the repair of that stage, with propagated clocks and the placement or global-route estimate of the wires.
-No run has reached detailed routing, so DRC has no figure yet.
+No run has finished detailed routing, so DRC has no figure yet.
 
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 run              commit                            stage reached          WNS (ns)    TNS (ns)    hold (ns)   overflow   DRC  cell area um2
@@ -17,7 +17,7 @@ place-k9-copies  9ede0d9                           detailed placement     -0.123
 synth-k9-abc     9ede0d9, ABC delay target 850 ps  synthesis              --          --          --          --         --   18,843 synth
 cts-k9-r1        3a525c3 with the tree hooks       global route, stopped  -0.016 CTS  --          -0.076 CTS  not ended  not  +5.5% in hold buffers
 place-k9-repair  86d7fc3                           placement repair       -0.003      -0.014      0.018       not run    not  not read
-route-k9-r4      68bc1ce                           global route           -0.019 GRT  -0.077 GRT  0.005 GRT   0          not  20,428 at GRT
+route-k9-r4      68bc1ce                           detailed route, error  -0.019 GRT  -0.077 GRT  0.005 GRT   0          not  20,428 at GRT
 ci-b7eada4       b7eada4, clean ``make ci``        placement repair       -0.007      -0.115      0.018       not run    not  not read
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 

@@ -38,7 +38,7 @@ Figures are from the runs named, at the commit named (table in `runs/runs.rst`).
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, constraints and flow through the clock tree and global routing are in place at full size, with all nine lanes and eight macros. Detailed routing, the GDS and the whole sign-off run have not been reached.
+The design is not signed off. The RTL, testbench, reference model, constraints and flow through the clock tree and global routing are in place at full size, with all nine lanes and eight macros. Detailed routing stopped on DRT-0255 at one SRAM's pin edge, so the GDS and the whole sign-off run have not been reached.
 
 Closed:
 
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- detailed routing, antenna repair, the GDS and the whole `signoff run` in both modes at every corner. `make signoff` is written for them but has not run through; every check that needs them stands in `signoff/pending`.
+- detailed routing, antenna repair after it, the GDS and the whole `signoff run` in both modes at every corner. Detailed routing of `route-k9-r4` stopped after 18 minutes with DRT-0255 on seven nets at the east pin edge of the westmost weight macro, where buffers stand in the first sites next to the pins (`runs/clock_tree.rst`). `make signoff` is written for these stages but has not run through; every check that needs them stands in `signoff/pending`.
 - setup after global-route repair is -19 ps on six endpoints of lane 5's weight product, which detailed routing and extraction have still to confirm; the ungated register tree spreads by about 70 ps, which costs hold buffers on SI paths (`runs/clock_tree.rst`).
 - RTL freeze has not been declared. The present outline (box 319.1 by 212.8 um) reaches 50.2% over the L after global routing, so it is the candidate outline for the freeze, once routing confirms the area.
 - the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
