@@ -11,7 +11,7 @@ ASPECT = 1.5                  # box width over height
 NOTCH_WIDTH = 0.6             # of the box width, northeast
 NOTCH_HEIGHT = 0.5            # of the box height
 UTILIZATION = 0.50            # over the L core
-GROWTH = 1.25                 # scan, clock tree and repair over the synthesized area
+GROWTH = 1.26                 # scan, taps, clock tree and repair over the synthesized area
 FIRST_ESTIMATE_UM2 = 10000.0  # standard cells, used until a netlist exists
 
 # GRIDS
@@ -68,6 +68,35 @@ def read_lef_sizes(paths):
                         sizes[macro] = (size[0], size[1], cell_class)
                     macro = None
     return sizes
+
+
+def read_pin_phases(paths):
+    # Centre of each M4 signal pin above the macro origin, modulo the M4 track pitch.
+    phases = {}
+    macro = pin = layer = None
+    signal = False
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin, signal, layer = words[1], True, None
+                elif words[0] == "USE" and pin:
+                    signal = words[1] == "SIGNAL"
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and signal and layer == "M4":
+                    centre = (float(words[2]) + float(words[4])) / 2
+                    phases.setdefault(macro, set()).add(round(centre % M4_PITCH, 4))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return phases
 
 
 def read_netlist(path):
@@ -182,11 +211,24 @@ def derive(cell_area_synth, macro_area, cell_area_override):
 
 
 # MACROS
+def on_pin_tracks(y, height, orient, phase, row_origin):
+    # The router reaches a fakeram pin only by a via when the pin sits between two M4
+    # tracks, and at one macro it found no path at all (DRT-0255). Step up whole rows
+    # until every pin centre lies on an M4 track.
+    for _ in range(round(2 * M4_PITCH / 0.006)):
+        centre = y + (height - phase if orient in ("MX", "R180") else phase)
+        offset = (centre - TRACK_OFFSET) % M4_PITCH
+        if min(offset, M4_PITCH - offset) < 1e-4:
+            return round(y, 3)
+        y = snap(y + ROW, ROW, row_origin)
+    sys.exit("floorplan: no row puts the pins of a %.3f um macro on the M4 tracks" % height)
+
+
 def channel_width(halo):
     return snap(max(MIN_CHANNEL, MIN_TAP_ROW + TAP_ROW_MARGIN + 2 * halo), SITE, mode="up")
 
 
-def place_macros(outline, sizes, halo):
+def place_macros(outline, sizes, phases, halo):
     core = outline["core"]
     channel = channel_width(halo)
     weight_width, weight_height, _ = sizes[WEIGHT_MASTER]
@@ -196,7 +238,7 @@ def place_macros(outline, sizes, halo):
 
     # Weight store: mirrored pairs along the south edge, pins facing the pair's channel.
     x = core[0]
-    y = core[1]
+    y = on_pin_tracks(core[1], weight_height, "MY", phases[WEIGHT_MASTER], core[1])
     for _ in range(WEIGHT_PAIRS):
         right_x = snap(x + weight_width + channel, SITE, core[0], "up")
         slots["weight"].append([x, y, "MY"])
@@ -211,7 +253,9 @@ def place_macros(outline, sizes, halo):
     pair_height = snap(track_height, ROW, mode="up") + track_height
     free_bottom = weight_north + MIN_TAP_ROW
     track_y = snap(free_bottom + (core[3] - free_bottom - pair_height) / 2, ROW, core[1], "up")
+    track_y = on_pin_tracks(track_y, track_height, "R0", phases[TRACK_MASTER], core[1])
     top_y = snap(track_y + track_height, ROW, core[1], "up")
+    top_y = on_pin_tracks(top_y, track_height, "MX", phases[TRACK_MASTER], core[1])
     slots["track"].append([track_x, track_y, "R0"])
     slots["track"].append([track_x, top_y, "MX"])
     channels.append([core[0], track_y, track_x, round(top_y + track_height, 3)])
@@ -298,9 +342,14 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
+    phases = read_pin_phases(args.lef)
     for master in (TRACK_MASTER, WEIGHT_MASTER):
         if master not in sizes:
             sys.exit("floorplan: no LEF given for %s" % master)
+        if len(phases.get(master, ())) != 1:
+            sys.exit("floorplan: M4 signal pins of %s are not on one track phase (%s)"
+                     % (master, sorted(phases.get(master, ()))))
+        phases[master] = phases[master].pop()
 
     cell_area_synth = None
     lines = []
@@ -324,7 +373,7 @@ def main():
         macro_area = 2 * track[0] * track[1] + 2 * WEIGHT_PAIRS * weight[0] * weight[1]
 
     outline, outline_lines = derive(cell_area_synth, macro_area, args.cell_area)
-    slots, channels, macro_lines = place_macros(outline, sizes, args.halo)
+    slots, channels, macro_lines = place_macros(outline, sizes, phases, args.halo)
     pins = pin_groups(outline, slots, sizes)
     lines += outline_lines + macro_lines
 

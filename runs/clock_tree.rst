@@ -90,7 +90,7 @@ Detailed routing of ``route-k9-r4`` (10 threads) stopped after 18 minutes, at 20
 
 All seven failing nets end at the east pin edge of the westmost weight macro (x = 9.44 um), where rows begin 1.08 um from the macro and hold, repair and clock buffers stand in the first sites.
 The other five weight macros, with the same orientation or its mirror, gave no such error.
-The cause is not confirmed. The next step is a wider keep-out in front of each macro's pin edge, so that every pin has an escape on M4 and M5.
+The cause was the macros' position between M4 tracks, not the buffers in front of the pins (``detailed_route.rst``).
 
 Open
 ----

@@ -21,4 +21,4 @@ route-k9-r4      68bc1ce                           detailed route, error  -0.019
 ci-b7eada4       b7eada4, clean ``make ci``        placement repair       -0.007      -0.115      0.018       not run    not  not read
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
-Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), and the scan shift simulation (``scan_shift.rst``).
+Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), and detailed routing (``detailed_route.rst``).

@@ -268,6 +268,21 @@ def pin_edge(layout, inst):
     return sides
 
 
+def pins_off_tracks(layout, inst):
+    # Edge pins on M4 are reached along their track only when the pin centre lies on one.
+    layer = layout.block.getDataBase().getTech().findLayer("M4")
+    grid = layout.block.findTrackGrid(layer)
+    tracks = set(grid.getGridY()) if grid else set()
+    off = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found and y not in tracks:
+            off.append(iterm.getMTerm().getName())
+    return off
+
+
 def channel_box(box, side, depth):
     if side == "west":
         return Box(box.x0 - depth, box.y0, box.x0, box.y1)
@@ -305,6 +320,9 @@ def check_macros(layout, die, core, notch, core_notch):
         if len(sides) != 1:
             wrong.append("%s has pins on %s" % (inst.getName(), sides or "no edge"))
             continue
+        off_tracks = pins_off_tracks(layout, inst)
+        if off_tracks:
+            wrong.append("%s has %d pins off the M4 tracks, first %s" % (inst.getName(), len(off_tracks), off_tracks[0]))
         side = next(iter(sides))
         channel = channel_box(box, side, MIN_CHANNEL)
         if not inside_l(channel, core, core_notch):
@@ -329,8 +347,10 @@ def check_macros(layout, die, core, notch, core_notch):
         if not facing or not aligned:
             wrong.append("%s and %s are not a mirrored pair facing one channel" % (left[0].getName(), right[0].getName()))
         gaps.append(right[1].x0 - left[1].x1)
+    # Rows and M4 tracks meet again every 8 rows, so a macro with its pins on the tracks
+    # may stand up to 8 rows above the core edge.
     for inst, box, _, _ in weights:
-        if box.x1 > middle_x or box.y1 > middle_y or abs(box.y0 - core.y0) > row_height:
+        if box.x1 > middle_x or box.y1 > middle_y or abs(box.y0 - core.y0) > 8 * row_height + 1e-3:
             wrong.append("%s at %s is not on the south edge of the southwest quadrant" % (inst.getName(), box))
 
     # Track store: a mirrored pair on the west side above the weight store.

@@ -31,21 +31,19 @@ for macro in fakeram7_256x34 fakeram7_256x32; do
         || fail "write port of $macro not found in the kit model"
 done
 
-# The kit's ICG model drives its function from delayed_* nets that only a
-# timing annotation connects, so a plain latch model of the same cell is used.
-cat > "$work/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-  reg enable_latch;
-  always @(CLK or ENA or SE)
-    if (CLK === 1'b0)
-      enable_latch = ENA | SE;
-    else if (CLK !== 1'b1)
-      enable_latch = 1'bx;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF
+# The kit's clock gate and its latch primitive come from the kit's RVT
+# sequential model. Icarus 13 makes the delayed_* nets of its timing checks
+# plain copies of the pins, so the model runs without a timing annotation.
+seq_model="$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+[ -f "$seq_model" ] || fail "missing $seq_model"
+awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$seq_model" > "$work/models/ICGx1_ASAP7_75t_R.v" \
+    || fail "cannot copy ICGx1_ASAP7_75t_R"
+awk '/^primitive altos_latch /,/^endprimitive/ { print } /^endprimitive/ && found { exit } /^primitive altos_latch / { found = 1 }' \
+    "$seq_model" >> "$work/models/ICGx1_ASAP7_75t_R.v" || fail "cannot copy altos_latch"
+grep -q 'altos_latch (int_fwire_IQ' "$work/models/ICGx1_ASAP7_75t_R.v" \
+    || fail "ICGx1_ASAP7_75t_R not found in the kit model"
+grep -q '^endprimitive' "$work/models/ICGx1_ASAP7_75t_R.v" \
+    || fail "altos_latch not found in the kit model"
 
 # SOURCE LIST
 # A file given as an argument stands in for the RTL file of the same name.
