@@ -41,7 +41,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl flow/pre_place_repair.tc
 CTS_INPUTS = flow/tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 ROUTE_INPUTS = $(SDC_INPUTS)
 FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) \
-	flow/place_timing.tcl flow/layout_picture.py, \
+	flow/place_timing.tcl flow/layout_picture.py flow/views.tcl, \
 	$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)))
 
 # Each stage keeps a checksum of its inputs and reruns when that changes, not
@@ -54,7 +54,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan place cts grt route final signoff own-checks check-vt-final check-floorplan-routed \
-	clock-report scan-shift power-sources ci ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
+	clock-report scan-shift power-sources views ci ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
 # LIBRARY SET-UP
@@ -159,6 +159,30 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	touch $@
 
 final: $(STAMPS)/final.done
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own, since with several
+# corners loaded the fast view would get the slow corner's delays.
+VIEWS := build/views
+
+views: $(STAMPS)/final.done $(WORK)/platform.mk
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mvf_fitter.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/mvf_fitter.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mvf_fitter.spef
+	cp constraints/mvf_fitter_func.sdc constraints/mvf_fitter_shift.sdc $(VIEWS)/
+	sed '/^set_driving_cell/d' constraints/mvf_fitter_func.sdc > $(VIEWS)/model_func.sdc
+	for view in ss:SLOW tt:TYPICAL ff:FAST; do \
+		corner=$${view%%:*}; list=$${view##*:}_LIB_FILES; \
+		lef=; [ $$corner = ss ] && lef=$(VIEWS)/mvf_fitter.lef; \
+		MVF_LIB_FILES="$${!list} $(MACRO_LIBS)" MVF_ODB=$(RESULTS)/6_final.odb \
+		MVF_SPEF=$(RESULTS)/6_final.spef MVF_VIEW_SDC=$(VIEWS)/model_func.sdc \
+		MVF_LIBRARY_NAME=mvf_fitter_$$corner MVF_LIBERTY=$(VIEWS)/mvf_fitter_$$corner.lib MVF_LEF=$$lef \
+		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl \
+			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
 
 # CHECKS
 check-vt: $(STAMPS)/place.done

@@ -90,11 +90,14 @@ set target [mvf_mean [dict get $groups ""]]
 puts [format "clock_balance: ungated registers at %.1f ps, group means span %.1f ps" \
   [expr {$target * 1e12}] [mvf_spread $groups]]
 
-# Two rounds, because a moved gate can end early and a padded one late.
+# Three rounds, because a moved gate can end early and a padded one late,
+# and a gate moved onto a tap delays the other loads of that tap. An edit
+# that leaves its own group further from the target is undone at once.
 set moved 0
 set removed 0
 set padded 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
+  set target [mvf_mean [dict get $groups ""]]
   # LATE GATES
   set taps {}
   sta::worst_slack_cmd max
@@ -135,9 +138,15 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
     if {$best ne ""} {
+      set old_net [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $best
-      incr moved
+      if {abs([mvf_mean $pins] - $target) < abs($offset)} {
+        incr moved
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+      }
     }
   }
 
@@ -172,12 +181,24 @@ for {set round 1} {$round <= 2} {incr round} {
     set step 0.0
     while {$target - $mean > $balance_window && $target - $mean > $step / 2} {
       set before $mean
+      set clock_pin [$gate findITerm CLK]
+      set old_net [$clock_pin getNet]
       incr padded
-      insert_buffer -buffer_cell $balance_buffer -load_pins [mvf_sta_pin [$gate findITerm CLK]] \
+      insert_buffer -buffer_cell $balance_buffer -load_pins [mvf_sta_pin $clock_pin] \
         -location [lmap value [$gate getLocation] {expr {$value / double($dbu)}}] \
         -buffer_name clkbalance_$padded -net_name clkbalance_net_$padded
       set mean [mvf_mean $pins]
       set step [expr {$mean - $before}]
+      if {abs($mean - $target) >= abs($before - $target)} {
+        set buffer_net [$clock_pin getNet]
+        set buffer [[$buffer_net getFirstOutput] getInst]
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        incr padded -1
+        break
+      }
       if {$step <= 0} {
         break
       }
@@ -186,5 +207,11 @@ for {set round 1} {$round <= 2} {incr round} {
   puts [format "clock_balance: round %d, group means span %.1f ps" $round [mvf_spread $groups]]
 }
 
+foreach gate_name [dict keys $groups] {
+  set offset [expr {([mvf_mean [dict get $groups $gate_name]] - $target) * 1e12}]
+  if {abs($offset) > 15.0} {
+    puts [format "clock_balance: %s off by %.1f ps" $gate_name $offset]
+  }
+}
 puts [format "clock_balance: %d gates moved, %d tree buffers removed, %d added, group means span %.1f ps" \
   $moved $removed $padded [mvf_spread $groups]]
