@@ -249,17 +249,22 @@ Floorplan
 
 The outline is an L. Its bounding box is W by H with W = 1.5 H, and the northeast 0.6 W by 0.5 H (30% of the box) is cut out for the chip's timing receiver.
 The die is the box, and the notch has no rows, a hard placement blockage and routing obstructions on M1 to M9.
-``flow/floorplan.py`` derives the outline from the synthesized cell area, with 25% growth for the tree and repair, at 50% utilization over the L:
+``flow/floorplan.py`` derives the outline from the synthesized cell area, with 26% growth for scan, taps, the tree and repair, at 50% utilization over the L.
+The growth is the one measured from synthesis to routing in run ``route-k9-r4m``, where the standard cells with taps took 20,428 um2 for 16,231 um2 synthesized (50.2% of the L on a box of 319.1 x 212.8 um):
 
-- cells 15,843 um2 x 1.25 = 19,804 um2, macros 2,857 um2,
-- L core (19,804 + 2,857) / 0.50 = 45,322 um2,
-- box 315.9 x 210.6 um, notch 189.5 x 105.3 um.
+- cells 16,231 um2 x 1.26 = 20,452 um2, macros 2,857 um2,
+- L core (20,452 + 2,857) / 0.50 = 46,617 um2,
+- box 319.95 x 213.30 um, notch 192.0 x 106.7 um (0.6 W by 0.5 H).
 
-The numbers above are those of run ``place-k9``. The outline follows the netlist until RTL freeze, when it is fixed.
-For the netlist of run ``place-k9-split`` the script gives a box of 319.1 x 212.8 um, and after the tree, repair and global routing (run ``route-k9-r4``) the standard cells with taps take 20,428 um2, which is 50.2% of the L with the macros.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 3a525c3, its last change. The freeze was declared once run ``route-k9-r4m`` had been routed and signed off in full, in the commit that adds this section.
+The outline above is the frozen one. Any later RTL change needs a reason from a report, a review or a failing test, and it moves the outline only if the measured routed area leaves 50% over the L by more than one point.
+
 Utilization is measured over the L by ``scripts/check_floorplan.py``. The sign-off command divides by the box, which gives about 0.7 of our figure, and both are reported.
 
-- The weight store sits in the southwest along the south edge, as three mirrored pairs whose pin edges face 17.2 um channels (15 um of rows after the halos). Bank b of buffer A pairs with bank b of buffer B, since the same four lanes write both.
+- The weight store sits in the southwest along the south edge, as three mirrored pairs whose pin edges face 17.2 um channels (15 um of rows after the halos). Each macro stands where its pin centres lie on M4 tracks, so the weight store starts four rows above the core edge. Bank b of buffer A pairs with bank b of buffer B, since the same four lanes write both.
 - The track store is a stacked pair on the west edge above the weight store, with the FIFO and ingest between it and the west pins.
 - The lanes fill both arms. Lanes 0 to 3 land in the north column and 4 to 8 in the east arm, from the placer alone.
 - The output unit sits at the south edge by its pins.

@@ -92,6 +92,29 @@ All seven failing nets end at the east pin edge of the westmost weight macro (x 
 The other five weight macros, with the same orientation or its mirror, gave no such error.
 The cause was the macros' position between M4 tracks, not the buffers in front of the pins (``detailed_route.rst``).
 
+Balancing on the frozen outline
+-------------------------------
+
+On the placement of ``route-k9-r5`` the two rounds of ``flow/clock_balance.tcl`` first narrowed the group means from 110.8 to 49.1 ps and then widened them to 68.4 ps, because one group (``g_lane[1].u_lane.u_cg_sums``, 100 registers) ended 51 ps late after the second round.
+A gate moved onto a tap delays the tap's other loads, and the rounds never looked back at a group once it had been edited.
+The script now takes the target again in each of three rounds, and undoes a move or a balance buffer at once when it leaves its own group further from the target.
+The same placement, run on the tree step alone with each version::
+
+  clock_balance: round 1, group means span 49.1 ps        clock_balance: round 1, group means span 46.9 ps
+  clock_balance: round 2, group means span 68.4 ps        clock_balance: round 2, group means span 31.2 ps
+                                                          clock_balance: round 3, group means span 31.2 ps
+
+==============================================  ====================  ====================
+figure after the tree stage of route-k9-r5      two rounds            three rounds, undo
+==============================================  ====================  ====================
+gated group means, span                         68.4 ps               31.2 ps
+setup WNS after repair (placement estimate)     -0.6 ps               -0.6 ps
+hold WNS after repair                           -40.1 ps              -19.8 ps
+hold buffers                                    2,358                 2,489
+==============================================  ====================  ====================
+
+The hold buffer count did not fall with the span, since most hold repair at this stage sits on SI paths inside the ungated tree.
+
 Open
 ----
 

@@ -10,6 +10,7 @@ import tempfile
 from pathlib import Path
 
 VT_BY_SUFFIX = {"_SL": "SLVT", "_L": "LVT", "_R": "RVT"}
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CELL_NAME = re.compile(r"^\w+_ASAP7_75t_(SL|L|R|SRAM)$")
 
 
@@ -115,6 +116,7 @@ def main():
     sizes = lef_sizes(args.lef or default_lefs())
     instances = collections.Counter()
     area = collections.Counter()
+    logic_area = collections.Counter()
     slvt = collections.Counter()
     unknown = []
     for master, count in counts.items():
@@ -129,6 +131,8 @@ def main():
             fail(f"no LEF size for {master}")
         instances[vt] += count
         area[vt] += count * sizes[master]
+        if not PHYSICAL_ONLY.match(master):
+            logic_area[vt] += count * sizes[master]
     if unknown:
         fail(f"cells of no known VT: {' '.join(sorted(unknown)[:10])}")
     if not instances:
@@ -142,6 +146,10 @@ def main():
         print(f"{vt:6} {instances[vt]:8d} {area[vt]:11.2f} {100 * area[vt] / total:6.1f}%")
     print(f"other instances (macros): {others}")
     print(f"LVT share of cell area: {100 * area['LVT'] / total:.1f}%")
+    logic_total = sum(logic_area.values())
+    if logic_total and logic_total < total:
+        print(f"LVT share without filler, decap and tap cells: {100 * logic_area['LVT'] / logic_total:.1f}%"
+              f" of {logic_total:.2f} um2")
     if slvt:
         listed = ", ".join(f"{master} x{count}" for master, count in slvt.most_common(10))
         fail(f"{sum(slvt.values())} SLVT instances: {listed}")

@@ -61,6 +61,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where the clk_rx part of a scan chain hands over to clk_core"
 
+[[allow]]
+what = "unread_input"
+names = ["rx_data[56]", "rx_data[57]", "rx_data[58]", "rx_data[59]"]
+reason = "no input word format uses bits 59:56, and the interface specification has the receiver ignore unused bits"
+
 [[timing.port]]
 name = "clk_*"
 modes = ["func"]
