@@ -77,4 +77,17 @@ Own checks on this database
 
 - ``scripts/check_vt.py`` on ``6_final.odb``: PASS, no SLVT instance.
 - ``scripts/check_floorplan.py --stage routed --chains``: FAIL on the macros alone, which the one-off move left 24 nm (weight) and 12 nm (track) off the row grid; outline, utilization, notch, pins, layers and the 12 chains pass.
-- The scan shift simulation, the clock report with the final SPEF and the reset simulation were not run on this database.
+- ``scripts/scan_shift.py`` on ``6_final.v``::
+
+    SCAN_SHIFT PASS: 12 chains of 1586 to 1586 flops, 19032 scan flops, 126 s
+
+- ``scripts/clock_report.tcl`` with ``6_final.spef`` at SS (the command's own figures above use its own extraction)::
+
+    clk_core: mean late arrival 0.457 ns over 18407 register clock pins
+    clk_rx: mean late arrival 0.186 ns over 640 register clock pins
+    rx_valid rx_data       clk_rx           61     0.186     0.190            3.9
+    out_ready              clk_core         67     0.452     0.471           14.3
+    out_valid out_data     clk_core         66     0.452     0.471           14.3
+
+- The recipe of ``make views`` on this database wrote the GDS, LEF, netlist, SPEF, both SDCs and one Liberty view per corner, each in its own session. The clock-to-output of ``out_data[0]`` at the smallest load is 545 ps in the SS view and 317 ps in the FF view.
+- The reset simulation runs on the RTL and passed (``make reset-xsim``, all three cases).

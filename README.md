@@ -61,7 +61,7 @@ Open:
 - clock slew at TT on 4 pins, one data slew at SS, and 18 scan and test ports without a buffer.
 - the command's register comparison with the RTL differs on 6 sequencer registers and on the weight address bits 7:6, which synthesis ties, while the equivalence check passes.
 - the sign-off database is not one that `make` rebuilds; `route-k9-r5` on the frozen outline has to be routed and signed off. Detailed routing needs about 2.5 hours and 45 GB on 8 threads.
-- on `route-k9-r4m` the routed floorplan check fails on the macros, which the one-off move left off the row grid; the scan shift simulation on its final netlist, the clock report with its SPEF and `make views` were not run to the end.
+- on `route-k9-r4m` the routed floorplan check fails on the macros, which the one-off move left off the row grid. The scan shift simulation passes on its final netlist, the clock report with its SPEF puts the port registers within 14.3 ps of the mean, and the recipe of `make views` wrote every view (`runs/signoff_r4m.rst`).
 - the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
 - CI takes about 70 minutes (run `ci-b7eada4`), over the 20 minutes aimed at.
