@@ -20,7 +20,7 @@ place-k9-repair  86d7fc3                           placement repair       -0.003
 route-k9-r4      68bc1ce                           detailed route, error  -0.019 GRT  -0.077 GRT  0.005 GRT   0          not  20,428 at GRT
 ci-b7eada4       b7eada4, clean ``make ci``        placement repair       -0.007      -0.115      0.018       not run    not  not read
 route-k9-r4m     aec705f, macros on M4 tracks      GDS, whole sign-off    +0.001 SO   0 SO        +0.005 SO   0          0    20,257 SO
-route-k9-r5      c0367d3, frozen outline           clock tree             -0.001 CTS  --          -0.020 CTS  not run    not  +2,489 hold buffers
+route-k9-r5      c0367d3, frozen outline           global route           -0.023 GRT  -0.090 GRT  0.004 GRT   0          not  20,428 at GRT
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
 Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), and the first whole sign-off run (``signoff_r4m.rst``).

@@ -42,7 +42,7 @@ Sign-off figures come from the first whole `signoff run` in both modes at SS, TT
 
 The design is not signed off. The first whole sign-off run (`route-k9-r4m`) passed 24 checks (17 of them had failed only on rows of the pending list that named the missing routed database, since removed) and left six open: hold at FF in func and in shift, clock slew at TT, one slew and the scan ports' buffers, IR drop, and the command's register comparison with the RTL. Each stands in `signoff/pending` with its figure and cause.
 
-RTL freeze is declared: the RTL is frozen as of commit 3a525c3, its last change. From the routed area of `route-k9-r4m` (20,428 um2 of cells and taps for 16,231 um2 synthesized), the outline for 50% over the L is a box of 319.95 by 213.30 um with a notch of 192.0 by 106.7 um (`doc/plan.rst`, Floorplan). Run `route-k9-r5` rebuilds on it with `make`: placement passes the floorplan check (45.4% over the L placed, densest bin 59%), and the tree is built (setup -0.6 ps, hold -19.8 ps after repair); global routing was still running when these figures were taken.
+RTL freeze is declared: the RTL is frozen as of commit 3a525c3, its last change. From the routed area of `route-k9-r4m` (20,428 um2 of cells and taps for 16,231 um2 synthesized), the outline for 50% over the L is a box of 319.95 by 213.30 um with a notch of 192.0 by 106.7 um (`doc/plan.rst`, Floorplan). Run `route-k9-r5` rebuilds on it with `make`: placement passes the floorplan check (45.4% over the L placed, densest bin 59%), and after the tree and global routing there is no overflow, setup is -0.023 ns on 7 endpoints (TNS -0.090 ns), hold +0.004 ns, and the standard cells with taps take 20,428 um2, 49.9% of the frozen L. Its detailed routing has not been run.
 
 Closed:
 
