@@ -40,7 +40,9 @@ SDC_INPUTS = constraints/mvf_fitter_func.sdc
 PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl flow/pre_place_repair.tcl
 CTS_INPUTS = flow/tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
 ROUTE_INPUTS = $(SDC_INPUTS)
-FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) \
+STRAPS_INPUTS = flow/supply_straps.tcl
+ECO_INPUTS = flow/eco.tcl $(SDC_INPUTS)
+FLOORPLAN_INPUTS = $(filter-out $(PLACE_INPUTS) $(CTS_INPUTS) $(STRAPS_INPUTS) $(ECO_INPUTS) \
 	flow/place_timing.tcl flow/layout_picture.py flow/views.tcl, \
 	$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk)))
 
@@ -53,7 +55,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final signoff own-checks check-vt-final check-floorplan-routed \
+.PHONY: all synth floorplan gplace dplace place cts grt route straps eco final signoff own-checks check-vt-final check-floorplan-routed \
 	clock-report scan-shift power-sources views ci ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
@@ -103,11 +105,24 @@ floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: FORCE
 	$(call checksum,$(PLACE_INPUTS),$(DONT_USE) $(FLOW_ARGS))
 
+# Global placement, with the scan chains stitched in its hook, and the
+# legal placement after it are stages of their own, since CI stops at the
+# legal placement. A globally placed database still has cells in the notch.
+$(STAMPS)/gplace.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/dplace.done: $(STAMPS)/gplace.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+gplace: $(STAMPS)/gplace.done
+dplace: $(STAMPS)/dplace.done
+
 # Placement ends with the flow's optional timing repair, whose database
 # replaces the detailed placement as the stage's result.
-$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
-	$(ORFS) clean_place
-	$(ORFS) do-place
+$(STAMPS)/place.done: $(STAMPS)/dplace.done
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/3_place.odb \
@@ -145,13 +160,33 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_unfixed.odb
 	touch $@
 
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
+# SUPPLY STRAPS
+# The route stage keeps its database as 5_route_unfixed.odb, so that the
+# stages that edit the routed database can run again from it.
+$(STAMPS)/straps.sum: FORCE
+	$(call checksum,$(STRAPS_INPUTS),)
+
+$(STAMPS)/straps.done: $(STAMPS)/straps.sum $(STAMPS)/route.done
+	$(ORFS_ROUTE) RUN_SCRIPT=$(PROJECT)/flow/supply_straps.tcl RUN_LOG_NAME_STEM=5_4_straps run
+	touch $@
+
+straps: $(STAMPS)/straps.done
+
+# TIMING ECO
+# Hold, slew, clock-leaf and port-buffer repair on the routed database. It
+# writes 5_route_eco.odb and is not yet part of the build, since its detailed
+# routing passes over the whole die and ran out of memory (run route-k9-r5-eco).
+eco: $(STAMPS)/route.done
+	$(ORFS_ROUTE) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
 # FINAL DATABASE AND GDS
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/straps.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS_ROUTE) do-finish
 	$(ORFS_ROUTE) do-gds
@@ -188,22 +223,28 @@ views: $(STAMPS)/final.done $(WORK)/platform.mk
 check-vt: $(STAMPS)/place.done
 	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/3_place.odb
 
-place-timing: $(STAMPS)/place.done $(WORK)/platform.mk
-	cd $(WORK) && PROJECT_DIR=$(PROJECT) MVF_PLACED_ODB=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+# The checks read the placed database, and CI points them at the legal
+# placement before timing repair.
+PLACED_STAGE := place
+PLACED_ODB = $(RESULTS)/$(if $(filter dplace,$(PLACED_STAGE)),3_5_place_dp,3_place).odb
+
+place-timing: $(STAMPS)/$(PLACED_STAGE).done $(WORK)/platform.mk
+	cd $(WORK) && PROJECT_DIR=$(PROJECT) MVF_PLACED_ODB=$(PLACED_ODB) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 		$(PROJECT)/flow/place_timing.tcl 2>&1 | tee $(REPORTS)/place_timing.log
 
-check-floorplan: $(STAMPS)/place.done
-	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+check-floorplan: $(STAMPS)/$(PLACED_STAGE).done
+	openroad -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
 		--plan $(WORK)/objects/asap7/mvf_fitter/base/floorplan/floorplan.json --stage placed --chains \
 		--setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
-ci-flow: place place-timing check-floorplan
-	signoff run signoff/mvf_fitter.toml --early $(RESULTS)/3_place.odb
+ci-flow: $(STAMPS)/$(PLACED_STAGE).done
+	$(MAKE) --no-print-directory place-timing check-floorplan PLACED_STAGE=$(PLACED_STAGE)
+	signoff run signoff/mvf_fitter.toml --early $(PLACED_ODB)
 
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) ci-flow
+	$(MAKE) ci-flow PLACED_STAGE=dplace
 
 clean:
 	rm -rf $(WORK)

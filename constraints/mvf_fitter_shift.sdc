@@ -1,5 +1,13 @@
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+proc mvf_shift_pins {pattern} {
+  set found [get_pins -quiet $pattern]
+  if {[llength $found] == 0} {
+    error "mvf_fitter_shift.sdc: no pin matches $pattern"
+  }
+  return $found
+}
+
 # CLOCKS
 # Both clocks shift at 100 MHz in phase, so paths between them are timed as
 # synchronous. The lockup latch at the clk_rx end of its chain covers the skew.
@@ -49,3 +57,18 @@ set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]
+
+# FIFO CROSSINGS
+# While scan_en is 1 every flop loads its SI input, so the functional D
+# inputs of the FIFO crossings capture nothing in this mode. The timer does
+# not select the scan mux by case analysis inside the cell, and with both
+# clocks in phase it would time these asynchronous paths for hold as
+# synchronous ones. They keep the same one-period bound as in mission mode.
+set fifo_rx_to_core [list \
+  [mvf_shift_pins {*u_fifo.u_write_pointer_sync.stage1*/D}] \
+  [mvf_shift_pins {*u_fifo.out_entry*/D}]]
+set fifo_core_to_rx [mvf_shift_pins {*u_fifo.u_read_pointer_sync.stage1*/D}]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_rx] -to $fifo_rx_to_core
+set_false_path -hold -from [get_clocks clk_rx] -to $fifo_rx_to_core
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to $fifo_core_to_rx
+set_false_path -hold -from [get_clocks clk_core] -to $fifo_core_to_rx

@@ -219,6 +219,7 @@ Clocks and resets
 ``clk_core`` clocks everything but the FIFO's write side and storage, which ``clk_rx`` clocks.
 The FIFO pointers cross in Gray code through two-flop ``mvf_sync`` chains.
 The pointer paths and the storage paths into the read side are bounded by one ``clk_core`` period with ``set_max_delay -ignore_clock_latency`` and have no hold check, because a word is written at least two ``clk_core`` cycles before its pointer leaves the synchronizer.
+The ``shift`` constraints keep the same exceptions on the same D pins. While ``scan_en`` is 1 every flop loads its scan input, so these D pins capture nothing in that mode, and with both clocks in phase the timer would otherwise hold-check the asynchronous paths as synchronous ones.
 
 Each reset is asserted asynchronously and released through ``mvf_reset_sync`` in its own clock, and each unit registers the synchronized reset again.
 Both sides of the FIFO are reset from the AND of the two reset ports, and the read side waits until the write side's release has come back through a synchronizer.
@@ -234,6 +235,15 @@ The eight SRAM clock pins are taken off before the tree is built and joined afte
 ``clk_core`` has 73 clock gates, and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
 ``flow/clock_balance.tcl`` therefore moves each gate after the tree is built. A gate whose registers are late on average takes its clock from an earlier net of the register tree within 80 um, and an early gate gets buffers in front of it, until the mean arrival at its registers is within 8 ps of the ungated registers' mean.
 Port budgets count from the mean arrival at the registers, so the SDC is read again after the tree, and setup and hold are repaired against it.
+
+Routing and closure
+-------------------
+
+Global routing repairs setup and hold with a 5 ps hold margin, and detailed routing follows with the flow's antenna repair and filler.
+The route stage keeps its database as ``5_route_unfixed.odb``, and the stages that edit the routed database start from it, so that they can run again.
+
+- ``flow/supply_straps.tcl`` widens the M8 and M9 straps from 1.6 to 3.2 um about their centres. No signal uses M8 or M9, so this needs no routing. It is part of the build until the grid script draws the straps at that width.
+- ``flow/eco.tcl`` (``make eco``) is the timing ECO, and it is not yet part of the build. It extracts the routed wires with the kit's rules, puts a BUFx2 at each scan port that meets a flop or gate directly, gives a clock leaf buffer the next size up where a sink sees more than 70 ps at SS (about 55 ps at TT, against sign-off's 60 ps), repairs slew and capacitance, and repairs hold with a 10 ps margin at both corners. It then places only the new and resized cells, strips the wires of every net that they touch, and routes those nets again. Its detailed routing still passes over the whole die, and on run ``route-k9-r5`` it ran out of the machine's 47 GB a fifth of the way through.
 
 Test
 ----
