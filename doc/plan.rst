@@ -305,7 +305,7 @@ M9                vertical     1.6          10.8
 
 M8 and M9 are the block's supply pins. M6 and M8 both run horizontally, so sparse M7 straps join them and take about 5% of M7's tracks.
 A macro grid joins the SRAMs' M4 supply bars to M5. Signals use M2 to M7, and no supply shape lies in the notch.
-The static drop target is 3% of each rail at SS with 3 mW for each SRAM. It has not been run at sign-off yet.
+The static drop target is 3% of each rail at SS with 3 mW for each SRAM. With the table's 1.6 um straps the westmost weight macros saw 3.17% (VDD) and 4.24% (VSS), so the straps stage widens the M8 and M9 straps to 3.2 um on the routed database, which gives 2.46% and 2.89% (run ``route-k9-r5``).
 
 Reference model
 ---------------

@@ -4,6 +4,7 @@ Runs
 Placement figures are func setup and hold at SS from ``make place-timing`` (ideal clocks, placement parasitics), unless marked GP (the flow's own report after global placement, before repair).
 Figures marked CTS or GRT are the flow's own after the repair of that stage, with propagated clocks and the placement or global-route estimate of the wires.
 Figures marked SO are the sign-off command's, with extracted parasitics, at SS in func.
+SO2: the FF hold before the ECO, which never wrote its database.
 
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 run              commit                            stage reached          WNS (ns)    TNS (ns)    hold (ns)   overflow   DRC  cell area um2
@@ -20,7 +21,8 @@ place-k9-repair  86d7fc3                           placement repair       -0.003
 route-k9-r4      68bc1ce                           detailed route, error  -0.019 GRT  -0.077 GRT  0.005 GRT   0          not  20,428 at GRT
 ci-b7eada4       b7eada4, clean ``make ci``        placement repair       -0.007      -0.115      0.018       not run    not  not read
 route-k9-r4m     aec705f, macros on M4 tracks      GDS, whole sign-off    +0.001 SO   0 SO        +0.005 SO   0          0    20,257 SO
-route-k9-r5      c0367d3, frozen outline           global route           -0.023 GRT  -0.090 GRT  0.004 GRT   0          not  20,428 at GRT
+route-k9-r5      c0367d3, frozen outline           GDS, whole sign-off    +0.008 SO   0 SO        +0.011 SO   0          0    20,256 SO
+route-k9-r5-eco  9eb93bb, ``make eco``             ECO route, killed      --          --          -0.007 SO2  --         not  +1,051 hold buffers
 ===============  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
-Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), and the first whole sign-off run (``signoff_r4m.rst``).
+Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), the first whole sign-off run (``signoff_r4m.rst``), and the rebuild on the frozen outline with its sign-off, the supply straps and the timing ECO (``route_k9_r5.rst``).
