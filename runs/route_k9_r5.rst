@@ -5,6 +5,11 @@ Run ``route-k9-r5`` is the clean ``make`` on the frozen outline (commit c0367d3 
 It is the first sign-off database that ``make`` rebuilds from committed files.
 Its M8 and M9 straps were then widened by the new straps stage, and the timing ECO (``flow/eco.tcl``) was tried on it as run ``route-k9-r5-eco``.
 
+Global routing ended with no overflow (from the stage's log)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Total          6653947       1097475           16.49%             0 /  0 /  0
+
 Detailed routing
 ----------------
 
@@ -85,6 +90,21 @@ utilization over the L, over the box        49.9%, 34.7% (``scripts/check_floorp
 LVT share of cell area                      43.2% without filler, decap and tap cells (``scripts/check_vt.py``)
 SLVT instances                              0
 ==========================================  ==========================================
+
+The worst setup path at SS (func, clk_core) is a lane's distance subtractor, a ripple of 15 MAJx2 carry cells from the position register, launched from the gated position clock::
+
+  Startpoint: g_lane[3].u_lane.z_pos[0]$_DFF_P_
+  Endpoint: g_lane[3].u_lane.dz_abs[10]$_DFF_P_
+                                          1.5027   data required time
+                                         -1.4946   data arrival time
+
+The worst hold path at FF is a scan hop from lane 8 into lane 7, which the func mode still times although scan_en is held at 0 there::
+
+  Startpoint: g_lane[8].u_lane.weight[1]$_SDFF_PP0_
+  Endpoint: g_lane[7].u_lane.u_divider.remainder[3]$_DFFE_PP_
+                      0.0055    0.0001    0.2813 v g_lane[7].u_lane.u_divider.remainder[3]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                0.0049    0.2880   library hold time
+                                         -0.0067   slack (VIOLATED)
 
 ``--record`` wrote these figures to ``runs/signoff.csv``. The exceptions there grew from 16 to 20 and the endpoints that they cover from 196 to 350, which are the shift mode's new FIFO crossing bounds.
 The DRC deck ran on 141 of the die's 704 windows, as the command samples them. The SRAM views are typical only, so slack on paths through them, power and IR drop are estimates.
