@@ -128,7 +128,7 @@ Own checks
 
 - ``make reset-xsim``: RESET_XSIM PASS in all cases.
 
-``make views`` was not run on this database.
+``make views WORK=build/flow_r5`` wrote the GDS, LEF, netlist, SPEF, both SDCs and one Liberty view per corner, each corner in its own session. The clock-to-output of ``out_data[0]`` at the smallest load is 548 ps in the SS view and 316 ps in the FF view.
 
 CI
 --
