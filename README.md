@@ -65,7 +65,7 @@ Open:
 - detailed routing needs 2 h 46 min and 46.0 GB of the machine's 47 GB on 8 threads, so nothing can run beside it.
 - the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
-- CI took about 70 minutes (run `ci-b7eada4`), over the 20 minutes aimed at; it now stops at the legal placement before timing repair, which saves about 18 minutes.
+- CI takes about 40 minutes (`.ci/run` on a clean checkout of commit 140269a with an empty HOME), over the 20 minutes aimed at. It now stops at the legal placement before timing repair, and took about 70 minutes before (run `ci-b7eada4`).
 - two scan paths (`scan_stitch.tcl`'s chain-balance and chain-fit errors) have not been seen to fire on a bad input.
 
 ## Building and testing
