@@ -261,7 +261,9 @@ The detailed router's memory grows with its thread count. On 8 threads it rose f
 The timing ECO (``flow/eco.tcl``) is a stage of the build. It reads ``5_route_drt.odb`` and writes ``5_route.odb``, so that it can run again.
 It extracts the routed wires with the kit's rules, as sign-off does, and times both modes at both corners.
 When nothing misses, it keeps the database as it is and says so in ``eco.rpt``.
-Otherwise it repairs slew, capacitance and hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+Otherwise it repairs slew and capacitance, then setup, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+Setup is mended first by swapping RVT cells for their LVT versions. In the kit the two versions have the same pins and obstructions and differ only in their implant layers, so a swap needs no routing.
+Sizing and input swaps follow, and their nets keep their extracted wires while they are timed. No buffer is added for setup, because its new net would be timed without any wire.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.
 
 Test
@@ -273,6 +275,9 @@ The 637 ``clk_rx`` flip-flops sit at the head of one chain, which enters ``clk_c
 In the ``shift`` mode both clocks run at 100 MHz in phase, ``scan_en`` and ``test_mode`` are 1, ``test_mode`` bypasses the reset synchronizers, and every clock gate takes ``scan_en`` as its test enable.
 ``scan_out`` is ANDed with ``test_mode``, so it is 0 in mission mode.
 The flow buffers its ports before global placement, ahead of the stitching, so the stitching puts a BUFx2 at each ``scan_in`` and ``scan_out`` port itself. Run ``route-k9-r5`` had none, and sign-off found 19 scan ports that met a flop or gate directly.
+
+CI builds the block through the legal placement, one step past global placement, and runs the floorplan check there.
+The global placer spreads cells by density and does not keep them out of the notch, which has no rows. On run ``route-k9-r6`` 157 cells still lay over the notch after global placement, and only the legalizer moves them onto rows, so the check's keep-out rule can be judged no earlier.
 
 Floorplan
 ---------

@@ -71,32 +71,48 @@ set_dont_use $::env(DONT_USE_CELLS)
 eco_extract 5_route_drt
 eco_summary before
 
+set worst_setup 1e30
 set worst_hold 1e30
 foreach scene [sta::get_scenes *] {
+  set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max])}]
   set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$worst_hold >= 0 && $electrical == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
   eco_note "nothing to mend, the routed database is kept as it is"
   close $report
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
-# Instances as routed, to find every net that the edits touch
+# Instances as routed, to find every net that the edits touch. The LVT and
+# RVT versions of a cell differ only in their implant layers, so a swap
+# between them leaves every wire as it is.
+proc eco_footprint {inst} {
+  set master [regsub {_[LR]$} [[$inst getMaster] getName] ""]
+  return [list $master {*}[$inst getLocation] [$inst getOrient]]
+}
 set routed [dict create]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set routed [$inst getName] [eco_footprint $inst]
 }
 
 remove_fillers
 global_route -start_incremental
 
 # REPAIR
-# The extraction here is sign-off's, so a small hold margin covers only the
-# edited nets' new wires.
+# Setup is mended by threshold swaps first, which need no routing, and then
+# by sizing and pin swaps, whose nets keep their extracted wires while they
+# are timed. No buffer is added for setup, because a new net would be timed
+# without its wire. The extraction here is sign-off's, so a small hold
+# margin covers only the edited nets' new wires.
 repair_design
+if {$worst_setup < 0} {
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
+  repair_timing -setup -sequence sizeup,swap,vt_swap -verbose
+}
 repair_timing -hold -hold_margin 3
+eco_summary repaired
 
 # PLACEMENT
 # Only new and resized cells move.
@@ -106,7 +122,7 @@ set_placement_padding -global \
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]]
-      && [lindex [dict get $routed [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $routed [$inst getName]] 0] eq [lindex [eco_footprint $inst] 0]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -118,21 +134,26 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-set changed_nets {}
+set changed [dict create]
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [eco_footprint $inst]
   if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq $now} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [$net getName] ni $changed_nets} {
-      lappend changed_nets [$net getName]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
     }
   }
 }
+set changed_nets [dict keys $changed]
 eco_note "nets routed again: [llength $changed_nets]"
-global_route -end_incremental
+
+# A few guides of the edited nets may overflow where the buffers went in.
+# The window routing below stops on any violation that it leaves, so the
+# guides are taken as they are.
+global_route -end_incremental -allow_congestion
 
 # ROUTING
 # Only the changed nets are routed, with every other wire held as it is. The
