@@ -30,6 +30,23 @@ Copies of the placed netlist with one fault each, all of which exit with status 
   SE of one flop of chain 1 tied to 1'b0
     1  -  -  FAIL scan_out is x in cycle 1653 of the window
 
+Stitching input checks
+----------------------
+
+The stitching stops when the cells cannot form the chains that it is asked for.
+To see two of its checks fire, ``flow/scan_stitch.tcl`` was run on the placed database of ``route-k9-r6`` before global placement (``3_2_place_iop.odb``) with the chain count of its first line changed in a scratch copy:
+
+==============  ==========================================================================
+chains asked    result
+==============  ==========================================================================
+3               passes, 19,032 scan cells in 3 chains of 6,344, 637 clk_rx cells in chain 0
+5,000           stops: ``637 clk_rx cells do not fit one chain of 3``
+30,000          stops: ``only 19032 scan cells``
+==============  ==========================================================================
+
+The check that the finished chains differ by at most one cell has not been seen to fire.
+The chain lengths are computed evenly before the cells are assigned, so no input to the stitching reaches it, and it guards only against a fault in the stitching itself.
+
 Not checked
 -----------
 
