@@ -58,7 +58,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan gplace dplace place cts grt route eco final signoff own-checks check-vt-final check-floorplan-routed \
+.PHONY: all synth floorplan gplace dplace place cts grt route eco final signoff early own-checks check-vt-final check-floorplan-routed \
 	clock-report scan-shift formal power-sources views check-views reports ci ci-function ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
@@ -264,8 +264,13 @@ check-floorplan: $(STAMPS)/$(PLACED_STAGE).done
 		--plan $(WORK)/objects/asap7/mvf_fitter/base/floorplan/floorplan.json --stage placed --chains \
 		--setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
+# The three checks of the placed database read it each in a session of
+# their own, so they run side by side.
 ci-flow: $(STAMPS)/$(PLACED_STAGE).done
-	$(MAKE) -j1 --no-print-directory place-timing check-floorplan PLACED_STAGE=$(PLACED_STAGE)
+	$(MAKE) -j3 --output-sync=target --no-print-directory place-timing check-floorplan early \
+		PLACED_STAGE=$(PLACED_STAGE)
+
+early: $(STAMPS)/$(PLACED_STAGE).done
 	signoff run signoff/mvf_fitter.toml --early $(PLACED_ODB)
 
 # The model, testbench and mutant checks need no layout, so they run beside

@@ -66,23 +66,12 @@ sta::set_cmd_scene [sta::find_scene func_[lindex $corners 0]]
 read_sdc -mode func $::env(RESULTS_DIR)/5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# PARASITICS
-# The kit's extraction rules, as the final report and sign-off use them.
-eco_extract 5_route_drt
-eco_summary before
-
-set worst_setup 1e30
-set worst_hold 1e30
-foreach scene [sta::get_scenes *] {
-  set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max])}]
-  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
-}
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
-  eco_note "nothing to mend, the routed database is kept as it is"
-  close $report
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
+proc eco_worst {type} {
+  set worst 1e30
+  foreach scene [sta::get_scenes *] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene $type])}]
+  }
+  return $worst
 }
 
 # Instances as routed, to find every net that the edits touch. The LVT and
@@ -92,83 +81,117 @@ proc eco_footprint {inst} {
   set master [regsub {_[LR]$} [[$inst getMaster] getName] ""]
   return [list $master {*}[$inst getLocation] [$inst getOrient]]
 }
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [eco_footprint $inst]
-}
 
-remove_fillers
-global_route -start_incremental
-
-# REPAIR
-# Setup is mended by threshold swaps first, which need no routing, and then
-# by sizing and pin swaps, whose nets keep their extracted wires while they
-# are timed. No buffer is added for setup, because a new net would be timed
-# without its wire. The extraction here is sign-off's, so a small hold
-# margin covers only the edited nets' new wires.
-repair_design
-if {$worst_setup < 0} {
-  repair_timing -setup -sequence vt_swap -skip_last_gasp -verbose
-  repair_timing -setup -sequence sizeup,swap,vt_swap -verbose
-}
-repair_timing -hold -hold_margin 3
-eco_summary repaired
-
-# PLACEMENT
-# Only new and resized cells move.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]]
-      && [lindex [dict get $routed [$inst getName]] 0] eq [lindex [eco_footprint $inst] 0]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# CHANGED NETS
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set now [eco_footprint $inst]
-  if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq $now} {
-    continue
+# PASSES
+# Each pass times the routed database with the kit's extraction rules, as
+# the final report and sign-off use them, and stops when nothing misses.
+# The edited nets are timed without wires until they are routed, and on run
+# route-k9-r6-skew their wires took 3.3 ps of setup back, so each repair
+# keeps a 5 ps setup margin and the next pass judges the routed result.
+# A third pass on run route-k9-r6-skew stopped in its slew repair with
+# RSZ-0074 (a net's global route reached only one of its two pins after the
+# second window routing), so the stage stops after two.
+set max_passes 2
+set setup_margin 5.0
+set source 5_route_drt
+for {set pass 1} {1} {incr pass} {
+  eco_extract $source
+  eco_summary "pass $pass"
+  set worst_setup [eco_worst max]
+  set worst_hold [eco_worst min]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
+    if {$pass == 1} {
+      eco_note "nothing to mend, the routed database is kept as it is"
+      write_db $::env(RESULTS_DIR)/5_route.odb
+    } else {
+      eco_note "clean after [expr {$pass - 1}] passes"
+    }
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+  if {$pass > $max_passes} {
+    eco_note "misses left after $max_passes passes"
+    break
+  }
+
+  set routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [eco_footprint $inst]
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  # REPAIR
+  # Setup is mended by threshold swaps first, which need no routing, then
+  # by sizing and input swaps, whose nets keep their extracted wires. From
+  # the second pass on, buffers are allowed as well, since the pass after
+  # times their wires. A 3 ps hold margin covers only the edited nets.
+  repair_design
+  if {$worst_setup < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
+    if {$pass > 1} {
+      repair_timing -setup -setup_margin $setup_margin -verbose
     }
   }
+  repair_timing -hold -hold_margin 3
+  eco_summary "repaired $pass"
+
+  # PLACEMENT
+  # Only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]]
+        && [lindex [dict get $routed [$inst getName]] 0] eq [lindex [eco_footprint $inst] 0]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # CHANGED NETS
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq [eco_footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  set changed_nets [dict keys $changed]
+  eco_note "pass $pass: nets routed again: [llength $changed_nets]"
+
+  # A few guides of the edited nets may overflow where the buffers went in.
+  # The window routing stops on any violation that it leaves, so the guides
+  # are taken as they are.
+  global_route -end_incremental -allow_congestion
+
+  # ROUTING
+  # Only the changed nets are routed, with every other wire held as it is.
+  # The router's memory for each window grows with its threads, so it gets 4.
+  mvf_eco_route $changed_nets 4
+  if {![design_is_routed]} {
+    utl::error FLW 921 "eco: the design has unrouted nets"
+  }
+
+  # FILLER
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  set source 5_route_eco_$pass
 }
-set changed_nets [dict keys $changed]
-eco_note "nets routed again: [llength $changed_nets]"
-
-# A few guides of the edited nets may overflow where the buffers went in.
-# The window routing below stops on any violation that it leaves, so the
-# guides are taken as they are.
-global_route -end_incremental -allow_congestion
-
-# ROUTING
-# Only the changed nets are routed, with every other wire held as it is. The
-# router's memory for each window grows with its threads, so it gets 4.
-mvf_eco_route $changed_nets 4
-if {![design_is_routed]} {
-  utl::error FLW 921 "eco: the design has unrouted nets"
-}
-
-# FILLER
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract 5_route_eco
-eco_summary after
 close $report
