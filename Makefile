@@ -14,8 +14,9 @@ REPORTS := $(WORK)/reports/asap7/mvf_fitter/base
 NUM_CORES := 4
 # The clock tree and routing stages run on more threads. Every count is
 # fixed, because the placer and the router repeat exactly only at a fixed count.
-# The detailed router's memory grows with its thread count, and on 8 threads
-# it peaked at 46.0 GB of the machine's 47 GB (run route-k9-r5), so it gets 7.
+# The detailed router peaked at 46.1 GB of the machine's 47 GB on 7 threads
+# (run route-k9-r6-skew) and 46.0 GB on 8, so its memory does not follow
+# the thread count, and nothing may run beside it.
 ROUTE_CORES := 8
 DRT_CORES := 7
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)

@@ -256,12 +256,13 @@ Every repair in that pass is timed in all four scenes, so no buffer is accepted 
 - Slew behind the hold buffers. The stage repairs slew before its hold buffers, and a hold buffer can then drive the old load wire alone. Slew and capacitance are repaired again with 10% in hand, and hold once more behind that.
 
 Detailed routing follows with the flow's antenna repair and filler, and the stage keeps its database as ``5_route_drt.odb``.
-The detailed router's memory grows with its thread count. On 8 threads it rose from 4 GB to 40 GB through its first pass and peaked at 46.0 GB of the machine's 47 GB (run ``route-k9-r5``), about 5.2 GB for each thread, so it runs on 7 threads, for about 41 GB.
+The detailed router's memory grows with the routed design through its first pass, not with its thread count. It peaked at 46.0 GB on 8 threads (run ``route-k9-r5``) and at 46.1 GB on 7 (run ``route-k9-r6-skew``, 1 h 39 min), of the machine's 47 GB, so nothing else runs beside the stage. It stays on 7 threads, a count that repeats exactly.
 
 The timing ECO (``flow/eco.tcl``) is a stage of the build. It reads ``5_route_drt.odb`` and writes ``5_route.odb``, so that it can run again.
 It extracts the routed wires with the kit's rules, as sign-off does, and times both modes at both corners.
 When nothing misses, it keeps the database as it is and says so in ``eco.rpt``.
-Otherwise it repairs slew and capacitance, then setup, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+Otherwise it repairs slew and capacitance, then setup with a 5 ps margin, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+The repair times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back. On run ``route-k9-r6-skew`` they took back 22 ps of setup on the one path that the first pass had mended, and a third pass stopped with RSZ-0074 in its slew repair, so the stage stops after two passes.
 Setup is mended first by swapping RVT cells for their LVT versions. In the kit the two versions have the same pins and obstructions and differ only in their implant layers, so a swap needs no routing.
 Sizing and input swaps follow, and their nets keep their extracted wires while they are timed. No buffer is added for setup, because its new net would be timed without any wire.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.

@@ -122,3 +122,87 @@ Not run
 
 Detailed routing, the timing ECO stage, the final database, the sign-off run, ``make views``, ``make reports`` and the own checks on the routed database were not run on ``route-k9-r6``.
 The ECO stage and its changed-net routing (``flow/eco_route.tcl``) have run only on a small test block. The memory of detailed routing on 7 threads is the figure derived from ``route-k9-r5`` (about 5.2 GB a thread on top of 4 GB), not a measurement.
+
+Detailed routing, ECO and sign-off of route-k9-r6-skew
+-------------------------------------------------------
+
+The global-route database of ``route-k9-r6-skew`` was routed in detail, mended by the timing ECO and signed off, on commits d3a558e to 3b2c577 for the ECO stage and the stages before it unchanged from 1fa3b82.
+At -34 ps on 73 endpoints at the global-route estimate it was short of nearly met, and it was routed anyway because setup had risen by about 20 ps from global routing to extraction on run ``route-k9-r4``.
+The setup TNS at global routing is -0.34 ns over 73 endpoints (OpenSTA at SS on the stage's database). The -8.58 ns of the table above is the repair log's StTNS column, not the endpoint TNS.
+
+Detailed routing took 1 h 39 min on 7 threads and ended with no violation and no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 32028.
+  [INFO DRT-0199]   Number of violations = 3105.
+  [INFO DRT-0199]   Number of violations = 1612.
+  [INFO DRT-0199]   Number of violations = 31.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 09:43:57, elapsed time = 01:28:44, memory = 42436.93 (MB), peak = 45059.20 (MB)
+
+The router's memory rose from 4.1 GB to 41.8 GB through its first pass (19.6 GB at 10%, 33.2 GB at 30%, 40.2 GB at 80%) and peaked at 45.1 GB in the second, 46.1 GB for the whole process by the flow's count.
+Seven threads took it to almost the 46.0 GB of eight threads on ``route-k9-r5``, so the memory grows with the routed design, not with the thread count, and the 41 GB expected for 7 threads was wrong.
+A 16 GB swap file was on the machine during the stage to keep the kernel from stopping it, and it stayed unused.
+The stage therefore still needs about 46 GB of the machine's 47 GB, above the 40 GB aimed at, and nothing else can run beside it.
+
+The timing ECO
+~~~~~~~~~~~~~~
+
+Extraction of the routed database found one setup miss, hold misses into the lanes' sum registers and ten slew violations::
+
+  eco: pass 1   func  setup     -9.5 ps, hold and removal     -8.9 ps
+  eco: pass 1   shift setup   1036.3 ps, hold and removal     -1.3 ps
+  eco: pass 1   slew 10, capacitance 0 violations
+
+=================  =========================  =======================  ==========================
+pass               extracted at its start     after its repair         nets routed again
+=================  =========================  =======================  ==========================
+1                  setup -9.5, hold -8.9 ps   setup +8.7, hold +3.0    129 in 17 windows
+2                  setup -13.1, hold +2.3     setup +1.7, hold +3.0    6 (49 with their windows)
+3                  setup -9.6, hold +3.0      stopped, RSZ-0074        none
+=================  =========================  =======================  ==========================
+
+The first pass put in 5 slew buffers and 61 hold buffers and swapped the inputs of 3 cells on the setup path, and its changed-net routing took 19 minutes with no other net's wiring changed.
+The repair times an edited net without any wire, and the routed wires took back 22 ps of the first pass's setup gain and 11 ps of the second's.
+The third pass stopped in its slew repair, before any edit, because the global route of one edited net reached only one of its two pins::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_141298_/Y' and net '_081881_' at grid (53865, 90345): found route to 1 pins, expected 2
+
+The stage now stops after two passes. The routed database of the second pass is the stage's result, and its stamp was set to it without running the two passes again.
+Hold, removal and slew were cleared for good by the first pass, and setup stays at -9.6 ps on one endpoint.
+
+The remaining setup path runs from ``g_lane[2].u_lane.weight[13]`` to ``z_part_3[19]``, the product of z0 with the five-bit top weight slice, 29 cells, all of them LVT.
+Its capture clock arrives 67 ps before its launch clock (441.1 against 373.6 ps, 19.1 ps of common-path credit), and the ECO has no move that keeps the wires.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/mvf_fitter.toml --record`` on the final database gave SIGNOFF OPEN with 26 checks passing and two open, both listed in ``signoff/pending``::
+
+  fail setup/func/SS: -0.009624 ns (at least 0), g_lane[2].u_lane.weight[13]$_SDFF_PP0_/QN to g_lane[2].u_lane.z_part_3[19]$_DFF_P_/D; 1 of 38491 endpoints miss
+  fail slew/func/TT: 65.959 ps (at most 60), u_sequencer.record_data[64]$_SDFF_PP0_/CLK; 15 of 19039 pins over
+  SIGNOFF OPEN mvf_fitter (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  =============================  ==============================
+item                              route-k9-r5                    route-k9-r6-skew
+================================  =============================  ==============================
+setup func SS                     +0.008 ns                      -0.0096 ns on one endpoint
+hold, both modes, all corners     -0.057 ns                      +0.004 ns
+removal in shift                  -0.010 ns at FF                passes
+clock slew at TT                  69.6 ps on 4 pins              66.0 ps on 15 pins
+data slew at SS                   0.434 ns on one net            passes
+scan port buffers                 19 ports without               passes
+register comparison (rtl)         3 registers, 2 address bits    passes
+static IR drop at SS              VDD 2.46%, VSS 2.89% (grid     VDD 2.38%, VSS 2.65% (15.0 and
+                                  no longer drawn)               16.7 mV of 0.63 V)
+DRC, LVS, equivalence             pass                           pass
+power on the workload at SS       80.6 mW                        80.0 mW
+cell area                         20,256 um2                     20,374 um2
+================================  =============================  ==============================
+
+The rows of ``signoff/pending`` under which nothing failed on the run before the second ECO pass (hold in func and shift, removal in shift, data slew, port buffers and the register comparison) are removed, and the two open items have rows with their figures and causes.
+The clock slew at TT is on two gated nets whose drivers are already BUFx16f (``clknet_3_5_0_u_sequencer.record_clk`` at 66.0 ps and ``clknet_3_5_0_u_weight_store.lane_clk`` at 64.5 ps). The tree stage sizes against 55 ps at SS on the placement estimate, which the routed wires exceed, and a net at the largest buffer has to be split in the tree stage, which takes a rebuild from the tree.
+
+Own checks on the final database: SLVT ban (none; LVT 41.1% of cell area, 43.9% without filler, decap and taps), scan shift through the 12 chains of 1,586 flops, the four-state reset simulation, the clock report (mean register arrival 0.445 ns for ``clk_core`` and 0.179 ns for ``clk_rx``, port registers within 10.3 and 15.5 ps of it) and the routed floorplan rules pass.
+The floorplan check first failed its chain rule on chain 2, where hold repair had put nine buffers on one hop into a sum register, one more than the check followed. It now follows 16 cells.
+``make views`` and ``make check-views`` passed on the final database (clock-to-output of ``out_data[0]`` 528.7 ps at SS, 393.1 at TT and 316.0 at FF).
+CI's three checks of the placed database now run side by side and took 1 min 44 s together on the legal placement of this run.

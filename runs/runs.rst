@@ -5,6 +5,7 @@ Placement figures are func setup and hold at SS from ``make place-timing`` (idea
 Figures marked CTS or GRT are the flow's own after the repair of that stage, with propagated clocks and the placement or global-route estimate of the wires.
 Figures marked SO are the sign-off command's, with extracted parasitics, at SS in func.
 SO2: the FF hold before the ECO, which never wrote its database.
+GRT TNS of ``route-k9-r6`` was not read. The repair log's StTNS column (-8.95 ns) is not the endpoint TNS, which on ``route-k9-r6-skew`` is -0.34 ns against a StTNS of -8.58 ns.
 
 ================  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 run               commit                            stage reached          WNS (ns)    TNS (ns)    hold (ns)   overflow   DRC  cell area um2
@@ -23,8 +24,9 @@ ci-b7eada4        b7eada4, clean ``make ci``        placement repair       -0.00
 route-k9-r4m      aec705f, macros on M4 tracks      GDS, whole sign-off    +0.001 SO   0 SO        +0.005 SO   0          0    20,257 SO
 route-k9-r5       c0367d3, frozen outline           GDS, whole sign-off    +0.008 SO   0 SO        +0.011 SO   0          0    20,256 SO
 route-k9-r5-eco   9eb93bb, ``make eco``             ECO route, killed      --          --          -0.007 SO2  --         not  +1,051 hold buffers
-route-k9-r6       9ee0b8d, closure fixes            global route, pass     -0.053 GRT  -8.95 GRT   +0.006 GRT  0          not  23,186 at GRT
-route-k9-r6-skew  1fa3b82, port buffer, skew        global route, pass     -0.034 GRT  -8.58 GRT   +0.005 GRT  0          not  23,232 at GRT
+route-k9-r6       9ee0b8d, closure fixes            global route, pass     -0.053 GRT  not read    +0.006 GRT  0          not  23,186 at GRT
+route-k9-r6-skew  1fa3b82, port buffer, skew        global route, pass     -0.034 GRT  -0.34 GRT   +0.005 GRT  0          not  23,232 at GRT
+r6-skew routed    3b2c577, two-pass ECO             GDS, whole sign-off    -0.010 SO   -0.010 SO   +0.004 SO   0          0    20,374 SO
 ================  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
 Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), the first whole sign-off run (``signoff_r4m.rst``), the rebuild on the frozen outline with its sign-off, the supply straps and the timing ECO (``route_k9_r5.rst``), and the rebuild with the closure fixes, judged at global routing, with its clock fixes (``route_k9_r6.rst``).

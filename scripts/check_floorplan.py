@@ -530,10 +530,11 @@ def reaches_port(net, end_name, depth=6):
 
 def follow_scan(net, end_name):
     # Walk through buffers, inverters and lockup latches (D to Q) to the next SI pin or the scan_out port.
+    # Hold repair puts up to nine buffers on a hop into the late-clocked sum registers.
     frontier = [net]
     seen = set()
     found = []
-    for _ in range(8):
+    for _ in range(16):
         following = []
         if not frontier:
             break
