@@ -4,74 +4,65 @@
 It takes events of up to 192 tracks from the link on `clk_rx`, runs six iterations of deterministic annealing in z over K = 9 vertex lanes on `clk_core`, and sends vertex records and per-track association words on a valid/ready stream.
 It is one flat block on ASAP7 with the SLVT cells removed, at 850 MHz, with eight SRAM macros on an L-shaped outline whose northeast corner is left free for the chip's timing receiver.
 
-![routed layout](runs/route_k9_r5.png)
+![routed layout](runs/route_k9_r6_skew.png)
 
-The picture is the routed database of run `route-k9-r5` (commit c0367d3 for the stages up to detailed routing, 9eb93bb for the straps stage), drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the normalizer's in black, the FIFO and ingest in navy, other cells in light grey, and the notch empty.
+The picture is the final database of run `route-k9-r6-skew` (commit 3b2c577), drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the normalizer's in black, the FIFO and ingest in navy, other cells in light grey, and the notch empty.
 
 ## Targets and results
 
-Sign-off figures come from the whole `signoff run` in both modes at SS, TT and FF on run `route-k9-r5`, the clean `make` on the frozen outline with the M8 and M9 straps widened by the straps stage (`runs/route_k9_r5.rst`). Those 3.2 um straps broke the technology's 2.0 um maximum width and its 1.0 um spacing beside wide metal on M8 and M9, which the DRC deck does not check, so the IR figure below rests on a grid that the build no longer draws. The grid script now gives the same metal as two 1.6 um straps per rail. The runs table is `runs/runs.rst`.
+Sign-off figures come from the whole `signoff run ... --record` in both modes at SS, TT and FF on run `route-k9-r6-skew` (`runs/route_k9_r6.rst`), built by commit 3b2c577. Its stages up to global routing were built by commit 1fa3b82 and have the same inputs as 3b2c577, and its ECO database is that of the stage's second pass, whose stamp was set without a rerun after the third pass was removed. The runs table is `runs/runs.rst`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| clk_core setup at SS, extracted | >= 0 | +0.008 ns func (TT +0.293, FF +0.368) | `route-k9-r5`, sign-off |
-| hold at SS and FF, extracted | >= 0 | func +0.011 ns SS, -0.001 ns TT (1 endpoint), -0.007 ns FF (36 endpoints) | `route-k9-r5`, sign-off |
-| shift mode at 100 MHz | setup and hold >= 0 | setup +0.90 ns, hold -0.057 ns SS on scan_in into SI pins, removal -0.010 ns FF | `route-k9-r5`, sign-off |
-| clk_core insertion, port-register skew | port budgets from the mean arrival | 0.428 ns mean at SS, port registers within 10.3 ps (limit 58.8) | `route-k9-r5`, sign-off |
-| clk_rx insertion, port-register skew | as above | 0.170 ns mean at SS, within 15.7 ps | `route-k9-r5`, sign-off |
-| clock slew | Liberty and 60 ps at TT | 69.6 ps on 4 of 19,039 clock pins at TT | `route-k9-r5`, sign-off |
-| global-route overflow | 0 | 0 | `route-k9-r5` |
-| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0, 0 (68,184 markers of stock-block rules), clean | `route-k9-r5`, sign-off |
-| antenna | no violation | 0 nets (the kit has no antenna rules) | `route-k9-r5` |
-| static IR drop at SS, 3 mW per SRAM | 3% per rail | VDD 2.46%, VSS 2.89% | `route-k9-r5`, sign-off |
-| power on the workload at SS | reported | 80.6 mW | `route-k9-r5`, sign-off |
-| event period | <= 1,530 cycles (`bench_event_cycles`) | 1,441 | bench `test=workload`, sign-off on `route-k9-r5` |
-| iteration turnaround | <= 48 cycles (`bench_max_turnaround_cycles`) | 40 | bench, sign-off on `route-k9-r5` |
-| SLVT instances | 0 | 0 | `scripts/check_vt.py` on `6_final.odb`, `route-k9-r5` |
-| LVT share of cell area | reported | 43.2% (40.0% with filler and decap) | `scripts/check_vt.py`, `route-k9-r5` |
-| utilization over the L | 50% | 49.9% routed | `scripts/check_floorplan.py`, `route-k9-r5` |
-| utilization over the box (sign-off tool's figure) | reported | 34.7% | `scripts/check_floorplan.py`, `route-k9-r5` |
-| region density at global placement | <= 60% | 59% | `scripts/check_floorplan.py`, `route-k9-r5` |
-| cells and area | about 50,000 planned, 100,000 ceiling | 123,139 after synthesis (116,180 without buffers and ties); 148,852 placed and 20,256 um2 routed without fill or taps | sign-off on `route-k9-r5` |
-| scan chains | 12, balanced | 12 of 1,586 flops, shift simulation passes | `scripts/check_floorplan.py`, `scripts/scan_shift.py`, `route-k9-r5` |
-| testbench on RTL and final netlist | every run passes | 9 of 9 | sign-off on `route-k9-r5` |
-| coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off on `route-k9-r5` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off on `route-k9-r5` |
+| clk_core setup at SS, extracted | >= 0 | -0.0096 ns func on 1 of 38,491 endpoints (open) | `route-k9-r6-skew`, 3b2c577, sign-off |
+| hold at SS, TT and FF, extracted | >= 0 | +0.004 ns worst over both modes | `route-k9-r6-skew`, sign-off |
+| shift mode at 100 MHz | setup, hold and removal >= 0 | setup +1.04 ns, hold and removal pass | `route-k9-r6-skew`, sign-off |
+| clk_core insertion, port-register skew | port budgets from the mean arrival | 0.445 ns mean at SS, port registers within 10.3 ps | `scripts/clock_report.tcl`, `route-k9-r6-skew` |
+| clk_rx insertion, port-register skew | as above | 0.179 ns mean at SS, within 15.5 ps | `scripts/clock_report.tcl`, `route-k9-r6-skew` |
+| clock slew | Liberty and 60 ps at TT | 66.0 ps on 15 of 19,039 clock pins at TT (open) | `route-k9-r6-skew`, sign-off |
+| data slew and capacitance | Liberty | pass | `route-k9-r6-skew`, sign-off |
+| global-route overflow | 0 | 0 | `route-k9-r6-skew` |
+| router violations, DRC, LVS | 0, no class beyond a stock block's, clean | 0, pass (83,889 markers of stock-block rules), clean | `route-k9-r6-skew`, sign-off |
+| antenna | no violation | 0 nets (the kit has no antenna rules) | `route-k9-r6-skew` |
+| static IR drop at SS, 3 mW per SRAM | 3% per rail | VDD 2.38%, VSS 2.65% (estimate, typical-only SRAM models) | `route-k9-r6-skew`, sign-off |
+| power on the workload at SS | reported | 80.0 mW (estimate) | `route-k9-r6-skew`, sign-off |
+| event period | <= 1,530 cycles (`bench_event_cycles`) | 1,441 | bench `test=workload`, sign-off on `route-k9-r6-skew` |
+| iteration turnaround | <= 48 cycles (`bench_max_turnaround_cycles`) | 40 | bench, sign-off on `route-k9-r6-skew` |
+| SLVT instances | 0 | 0 | `scripts/check_vt.py` on `6_final.odb`, `route-k9-r6-skew` |
+| LVT share of cell area | reported | 41.1% (43.9% without filler, decap and taps) | `scripts/check_vt.py`, `route-k9-r6-skew` |
+| die area | at most 68,250 um2 | 67,900 um2 | `route-k9-r6-skew`, sign-off |
+| cells and area | about 50,000 planned, 100,000 ceiling | 121,980 after synthesis; 20,374 um2 routed without fill or taps | sign-off on `route-k9-r6-skew` |
+| scan chains | 12, balanced | 12 of 1,586 flops, shift simulation passes | `scripts/check_floorplan.py`, `scripts/scan_shift.py`, `route-k9-r6-skew` |
+| testbench on RTL and final netlist | every run passes | pass | sign-off on `route-k9-r6-skew` |
+| coverage | 90% lines and branches | 99.8% lines, 98.2% branches | sign-off on `route-k9-r6-skew` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off on `route-k9-r6-skew` |
 
 ## Status
 
-The design is not signed off. The last whole sign-off run, on `route-k9-r5`, ended SIGNOFF OPEN with 24 checks passing and rtl, slack, clocks and electrical open. Every miss stands in `signoff/pending` with its figure and cause.
-
-Run `route-k9-r6` rebuilds the block from synthesis with a fix for each miss of `route-k9-r5` and was judged at global routing (`runs/route_k9_r6.rst`). It was not routed in detail, so its fixes are not yet signed off, and the figures in the table above still come from `route-k9-r5`.
-
-RTL freeze is declared as of commit 3a525c3. One RTL change has been made since, for the register comparison (packed read tags and a record row without constant register bits), with its reason in `doc/plan.rst` (RTL freeze). The floorplan script derives the outline from the synthesized area, and the change moved it from 319.95 x 213.30 to 319.14 x 212.76 um, within the outline goal of the limits.
+The design is not signed off. The whole sign-off run on `route-k9-r6-skew` ended SIGNOFF OPEN with 26 checks passing and two items open, both in `signoff/pending` with their figures and causes. This is the state of release 1.0, cut from commit 3b2c577 and its routed database, with those two misses listed.
 
 Closed:
 
 - the specification, interface and design review (`doc/`), and the bit-exact reference model with its float comparison,
 - every RTL unit, and the self-checking testbench with its coverage and mutant bars met. The four surviving mutants are proved unobservable at the ports by `make formal` (`runs/verification.rst`),
-- the func and shift constraints, the SLVT-free library set-up, synthesis, scan replacement and stitching into 12 chains, now with a buffer at every scan port,
-- the L floorplan with its empty notch, macros with their pins on the M4 tracks, pins, and a power grid whose M8 and M9 straps keep the technology's width and spacing rules (two 1.6 um straps per rail every 10.8 um),
-- placement with timing repair, and `signoff run --early` on the placed database,
-- the clock trees, with the SRAM clock pins on the register tree (one SRAM per leaf), the gated groups balanced by `flow/clock_balance.tcl`, leaves within 30 um and sized against 55 ps of slew at SS (`runs/route_k9_r6.rst`),
-- a pass after global routing that repairs hold and removal in both modes at both corners, with a 15 ps margin on scan hops (`flow/post_grt.tcl`). On `route-k9-r6` it left shift hold at +5.6 ps, removal at +5.7 ps and func hold at +6.3 ps at the global-route estimate,
-- detailed routing with no violation, the GDS, and the whole sign-off run on `route-k9-r5`, where setup, DRC, LVS, IR drop, power, equivalence, gate simulation, crossings and the goals pass (`runs/route_k9_r5.rst`),
-- the own checks on `route-k9-r5`: four-state reset simulation in Icarus (`make reset-xsim`), scan shift simulation through all 12 chains (`scripts/scan_shift.py`), clock insertion and port-register skew (`scripts/clock_report.tcl`), SLVT ban and LVT share, and the routed floorplan rules,
-- CI in 24.4 minutes on a clean checkout of commit 0a23027 with an empty HOME (about 40 before), with the function checks beside the flow.
+- the func and shift constraints, the SLVT-free library set-up, synthesis, scan replacement and stitching into 12 chains with a buffer at every scan port,
+- the L floorplan with its empty notch, macros with their pins on the M4 tracks, pins, and a power grid whose M8 and M9 straps keep the technology's width and spacing rules,
+- placement with timing repair, the clock trees, the two-mode pass after global routing, detailed routing with no violation, and the timing ECO stage (two passes, changed nets routed alone in windows),
+- on `route-k9-r6-skew`: hold, removal, data slew, port buffers, the register comparison, DRC, LVS, IR drop, power, equivalence, gate simulation and crossings pass in sign-off,
+- the own checks on `route-k9-r6-skew`: four-state reset simulation, scan shift through all 12 chains, clock insertion and port-register skew, SLVT ban and LVT share, and the routed floorplan rules,
+- `make views`, `make check-views` and `make reports` on the final database (excerpt in `runs/route_k9_r6_skew_reports.rst`).
 
 Open:
 
-- setup: -53 ps at SS in func at global routing on `route-k9-r6`, on the lanes' 36-bit sum accumulations, whose gated clock arrives early, and on a long clock port net. Run `route-k9-r6-skew` adds a buffer at the `clk_core` port and balances the sums gates 35 ps late. There setup at global routing is -34.2 ps, from -52.1, with a lane multiplier's partial sum now the worst path, and detailed routing waits for it to be nearer zero.
-- the clock port net of `clk_core` breaks the library's 320 ps slew limit at SS at global routing on `route-k9-r6` (326.7 ps), which the port buffer of `route-k9-r6-skew` removes.
-- three gated clock leaves stay at 58.6 to 60.2 ps at SS (about 56 ps at TT against 60) after the largest buffer.
-- the items of `signoff/pending` from `route-k9-r5` (hold in func and shift, removal in shift, clock slew at TT, one data slew net, scan port buffers, the register comparison), whose fixes are in the build but not yet signed off.
-- the timing ECO stage (`flow/eco.tcl` with `flow/eco_route.tcl`, which routes only the changed nets in a second process) has run only on a small test block.
-- detailed routing now runs on 7 threads for an expected 41 GB, derived from the 46.0 GB of 8 threads on `route-k9-r5` and not yet measured. It takes about 3 hours, so a clean `make signoff` (about 6.5 hours: 1.5 to global routing, 3 of detailed routing, the ECO, the final database and about an hour of sign-off) does not fit one working session of six hours. Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, so a build that a session ends is continued by running it again in the next, as long as `build/` is kept.
-- the cell count is about 123,000 after synthesis against the planned 50,000, at K = 9, the smallest K that keeps eight macros (`runs/first_synthesis.rst`).
+- setup: -9.6 ps at SS in func on one endpoint, the product of z0 with the five-bit top weight slice in lane 2 (`z_part_3[19]`), 29 LVT cells with a capture clock 67 ps earlier than its launch clock. The ECO's repair was taken back by the edited nets' wires. The fix needs a rebuild (a four-bit top slice with the full weight handled apart, or a later capture leaf).
+- clock slew at TT: 66.0 ps on 15 pins of two gated nets whose drivers are already the largest buffer. The tree stage has to split such a net, which needs a rebuild from the tree.
+- detailed routing needs 46.1 GB of the machine's 47 GB whatever its thread count (7 threads, 1 h 39 min), above the 40 GB aimed at.
+- a clean `make signoff` takes about 5 hours (1.5 to global routing, 1.7 of detailed routing, 0.5 for the ECO, the final database and 0.4 of sign-off). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
+- the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
-- CI takes 24.4 minutes, over the 20 aimed at. Synthesis and placement of 150,000 cells take about 23 of them.
-- two scan paths (`scan_stitch.tcl`'s chain-balance and chain-fit errors) have not been seen to fire on a bad input.
-- `make reports` and `make check-views` have run only on test data, since no routed database of the current flow exists yet.
+- CI took 24.4 minutes on commit 0a23027, over the 20 aimed at. The placed-database checks now run side by side, which has not yet been timed in a whole CI run.
+- the stitching's check that finished chains differ by at most one cell has not been seen to fire (`runs/scan_shift.rst`).
+- the release run from a clean checkout of 3b2c577 has not been made; its databases were built stage by stage over two sessions with matching inputs.
 
 ## Building and testing
 
