@@ -16,7 +16,7 @@ Sign-off figures come from the whole `signoff run ... --record` in both modes at
 | --- | --- | --- | --- |
 | clk_core setup at SS, extracted | >= 0 | -0.0096 ns func on 1 of 38,491 endpoints (open) | `route-k9-r6-skew`, 3b2c577, sign-off |
 | hold at SS, TT and FF, extracted | >= 0 | +0.004 ns worst over both modes | `route-k9-r6-skew`, sign-off |
-| shift mode at 100 MHz | setup, hold and removal >= 0 | setup +1.04 ns, hold and removal pass | `route-k9-r6-skew`, sign-off |
+| shift mode at 100 MHz | setup, hold and removal >= 0 | setup +0.909 ns, hold +0.004 ns, removal +0.014 ns | `route-k9-r6-skew`, sign-off |
 | clk_core insertion, port-register skew | port budgets from the mean arrival | 0.445 ns mean at SS, port registers within 10.3 ps | `scripts/clock_report.tcl`, `route-k9-r6-skew` |
 | clk_rx insertion, port-register skew | as above | 0.179 ns mean at SS, within 15.5 ps | `scripts/clock_report.tcl`, `route-k9-r6-skew` |
 | clock slew | Liberty and 60 ps at TT | 66.0 ps on 15 of 19,039 clock pins at TT (open) | `route-k9-r6-skew`, sign-off |
