@@ -62,6 +62,7 @@ Open:
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
 - CI took 24.4 minutes on commit 0a23027, over the 20 aimed at. The placed-database checks now run side by side, which has not yet been timed in a whole CI run.
 - the stitching's check that finished chains differ by at most one cell has not been seen to fire (`runs/scan_shift.rst`).
+- `doc/integration.rst` still gives the figures and known limits of run `route-k9-r5`, not those of `route-k9-r6-skew`.
 - the release run from a clean checkout of 3b2c577 has not been made; its databases were built stage by stage over two sessions with matching inputs.
 
 ## Building and testing
