@@ -3,35 +3,37 @@ mvf_fitter integration notes
 
 The block is the multi-vertex fitter of one Level-1 track trigger processor, built flat on ASAP7 without SLVT cells.
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
-It holds eight SRAM macros and 148,852 placed cells on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
+It holds eight SRAM macros and 150,906 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-The figures here come from run ``route-k9-r5``, the clean build on the frozen outline with the whole sign-off run on it, unless another run is named.
-That run ended SIGNOFF OPEN. The block is not signed off, and the open items are listed under Known limits below.
+The figures here come from run ``route-k9-r6-skew``, the routed database of release 1.0, and from the whole sign-off run on it (commit 3b2c577), unless another run is named.
+That run ended SIGNOFF OPEN with 26 checks passing. The block is not signed off. Its two misses and the other open limits are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
 Outline
 -------
 
 The die origin (0, 0) is the lower-left corner of the bounding box, and all coordinates are in um from it.
-The box is 319.95 by 213.30 um, and the notch is its northeast 0.6 W by 0.5 H, 191.97 by 106.65 um (30.0% of the box), as the specification derives in section Floorplan.
-The outline is the polygon (0, 0), (319.95, 0), (319.95, 106.65), (127.98, 106.65), (127.98, 213.30), (0, 213.30).
+The floorplan script derives the outline from the synthesized cell area by the rule in the specification, section Floorplan.
+On run ``route-k9-r6-skew`` it gave a box of 319.14 by 212.76 um, and the notch is its northeast 0.6 W by 0.5 H, 191.484 by 106.38 um (30.0% of the box).
+The outline is the polygon (0, 0), (319.14, 0), (319.14, 106.38), (127.656, 106.38), (127.656, 212.76), (0, 212.76).
 
 =====================  ==================  ==================
 area                   lower left          upper right
 =====================  ==================  ==================
-box (die)              0, 0                319.95, 213.30
-notch                  127.98, 106.65      319.95, 213.30
-core box               1.08, 1.08          318.87, 212.22
+box (die)              0, 0                319.14, 212.76
+notch                  127.656, 106.38     319.14, 212.76
+core box               1.08, 1.08          318.06, 211.68
 =====================  ==================  ==================
 
-The core has 782 rows of 0.27 um. Rows at and above y = 105.57 end at x = 126.90, one margin short of the notch.
-Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check found no instance, row, pin, wire, via or supply shape inside it.
+The core has 780 rows of 0.27 um. Rows at and above y = 105.30 end at x = 126.576, one margin short of the notch.
+Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of run ``route-k9-r6-skew`` found no instance, row, pin, wire, via or supply shape inside it.
+The standard cells with taps take 20,546 um2 on that run, 50.5% of the L.
 
 We call the part of the L north of the notch's south edge the north column, and the part east of its west edge the east arm.
 
-- The weight store stands along the south edge in the southwest, as three mirrored pairs from x = 1.08 to 102.82 and y = 2.16 to 44.16.
-- The track store is a stacked pair on the west edge, with the FIFO and ingest in the 17.2 um channel between it and the west pins.
-- Lanes 0 to 3 fill the north column and lanes 4 to 8 the east arm. The output unit sits at the south edge by its pins.
+- The weight store stands along the south edge in the southwest, as three mirrored pairs from x = 1.08 to 102.81 and y = 2.16 to 44.16.
+- The track store is a stacked pair on the west edge, and the FIFO sits in the 17.2 um channel between it and the west pins.
+- On run ``route-k9-r6-skew`` the registers of lanes 0 to 3 are centred west of the notch (x = 63 to 80, y = 81 to 124), and those of lanes 4 to 8 in the east arm. The output unit sits at the south edge by its pins.
 
 ===========================  =================  ===============  ===========
 macro                        master             lower left       orientation
@@ -42,8 +44,8 @@ weight A, bank 1             fakeram7_256x32    34.992, 2.160    MY
 weight B, bank 1             fakeram7_256x32    60.534, 2.160    R0
 weight A, bank 2             fakeram7_256x32    68.904, 2.160    MY
 weight B, bank 2             fakeram7_256x32    94.446, 2.160    R0
-track T0                     fakeram7_256x34    18.252, 95.040   R0
-track T1                     fakeram7_256x34    18.252, 137.160  MX
+track T0                     fakeram7_256x34    18.252, 92.880   R0
+track T1                     fakeram7_256x34    18.252, 135.000  MX
 ===========================  =================  ===============  ===========
 
 The instances are ``u_weight_store.g_buffer[n].g_bank[b].u_sram.u_macro`` and ``u_track_store.g_buffer[n].u_sram.u_macro``, with n = 0 for A and T0 and n = 1 for B and T1.
@@ -54,17 +56,18 @@ Pins
 The signal pins sit on the die edge and on routing tracks, 0.96 um (20 tracks) apart.
 A pin is 0.024 um wide and reaches 0.192 um into the block.
 Within a group the order below runs from south to north on the west edge and from west to east on the others.
+The centres are those of the LEF of run ``route-k9-r6-skew``.
 
 =====  =====  ==================================================================  ======================
 edge   layer  pins in order                                                       centres
 =====  =====  ==================================================================  ======================
-west   M4     ``clk_rx``, ``rst_rx_n``, ``rx_valid``, ``rx_data[0]`` to ``[63]``  y = 105.420 to 168.780
-south  M5     ``out_valid``, ``out_data[0]`` to ``[63]``, ``out_ready``           x = 208.764 to 271.164
-north  M5     ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``,            x = 98.940 to 124.860
+west   M4     ``clk_rx``, ``rst_rx_n``, ``rx_valid``, ``rx_data[0]`` to ``[63]``  y = 103.260 to 166.620
+south  M5     ``out_valid``, ``out_data[0]`` to ``[63]``, ``out_ready``           x = 208.140 to 270.540
+north  M5     ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``,            x = 98.604 to 124.524
               ``test_mode``, ``scan_en``, ``rst_core_n``, ``clk_core``
 =====  =====  ==================================================================  ======================
 
-``clk_rx`` is at (0, 105.420) and ``clk_core`` at (124.860, 213.300), 3.12 um west of the notch.
+``clk_rx`` is at (0, 103.260) and ``clk_core`` at (124.524, 212.760), 3.132 um west of the notch.
 The east edge and both notch edges have no pins. Signals use M2 to M7 inside the block, and no signal runs on M8 or M9.
 
 Supply
@@ -72,9 +75,9 @@ Supply
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V in the SS corner, with no second domain and no power switch.
 Its supply pins are the M9 straps, which run north to south, and the M8 straps, which run east to west.
-On both layers each rail has a 1.6 um strap every 5.4 um, VDD and VSS alternating 1.1 um apart, and the LEF lists each strap.
+On both layers each rail has a 1.6 um strap every 5.4 um, VDD and VSS alternating 1.1 um apart, and the LEF lists each strap (58 on M9 and 39 on M8 for each rail).
 They stop short of the notch. The rest of the grid (M7, M6 and M5 straps and the M1 and M2 rails) is given in the specification, section Power grid.
-In run ``route-k9-r5`` the grid had one 1.6 um strap per rail every 10.8 um, which a stage after routing widened to 3.2 um about their centres. Those straps broke the technology's 2.0 um maximum width and 1.0 um wide-metal spacing on M8 and M9, and the current grid gives the same metal within both rules. The IR figures below come from the widened straps of ``route-k9-r5``.
+The grid script draws the M8 and M9 straps at this width, within the technology's 2.0 um maximum width and 1.0 um wide-metal spacing, and no later stage changes them. The GDS of run ``route-k9-r6-skew`` carries them as drawn.
 
 The specification allows a static drop of 3% of each rail (18.9 mV) at SS, with 3 mW for each SRAM. This is the block's own share, and the chip's drop from its supply to the feed points adds to it.
 Our IR check feeds each rail at fixed points on M9 under a bump array that we assumed above the block:
@@ -82,35 +85,40 @@ Our IR check feeds each rail at fixed points on M9 under a bump array that we as
 - bump rows 50 um apart at y = 20, 70, 120 and 170,
 - VDD bumps at x = 25 + 50 k and VSS bumps at x = 50 + 50 k, each pad 16 um square,
 - no bump whose pad reaches into the notch, which leaves 16 bumps on each rail,
-- under each pad, the M9 straps of the rail fed at three points 6 um apart (78 points on each rail).
+- under each pad, every M9 strap of the rail fed at three points 6 um apart (162 points on each rail).
 
-=====  ===========  ======  =====================================
-rail   drop at SS   limit   where
-=====  ===========  ======  =====================================
-VDD    2.46%        3%      weight store, in the southwest
-VSS    2.89%        3%      weight store, in the southwest
-=====  ===========  ======  =====================================
+The static drop in the sign-off run of ``route-k9-r6-skew`` is worst at weight A, bank 1 (``u_weight_store.g_buffer[0].g_bank[1].u_sram.u_macro``) on both rails:
+
+=====  ===================  ======  ===========================
+rail   drop at SS           limit   worst point
+=====  ===================  ======  ===========================
+VDD    2.38% (15.0 mV)      3%      (39.17, 23.33)
+VSS    2.65% (16.7 mV)      3%      (39.17, 22.94)
+=====  ===================  ======  ===========================
 
 If the chip feeds the block through other bumps, these figures do not hold, and the IR check has to be run again on the chip's feed points.
-Power on the sustained workload of the testbench is 80.6 mW at SS.
+Dynamic drop was not measured.
+Power on the sustained workload of the testbench (``test=workload``) is 80.0 mW at SS on run ``route-k9-r6-skew``. Its activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
 ------
 
-============  =========  ========  ====================  ======================  ==========================
-clock         frequency  period    uncertainty           mean arrival SS/TT/FF   port registers at SS
-============  =========  ========  ====================  ======================  ==========================
-``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8   0.428/0.318/0.255 ns    within 10.3 ps (limit 58.8)
-``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8  0.170/0.122/0.095 ns    within 15.7 ps (limit 200)
-============  =========  ========  ====================  ======================  ==========================
+The figures in this table are the sign-off figures of run ``route-k9-r6-skew`` with extracted parasitics.
+
+============  =========  ========  =======================  ======================  ==========================
+clock         frequency  period    uncertainty              mean arrival SS/TT/FF   port registers at SS
+============  =========  ========  =======================  ======================  ==========================
+``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.416/0.317/0.259 ns    within 8.7 ps (limit 58.8)
+``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.165/0.118/0.093 ns    within 12.4 ps (limit 200)
+============  =========  ========  =======================  ======================  ==========================
 
 The mean arrival is each register's clock latency, midway between early and late, averaged over the clock's registers without the clock gates and macros.
-The last column gives how far the registers on port paths lie from that mean. Both are the sign-off figures of run ``route-k9-r5`` with extracted parasitics.
-Our clock report, which takes the late arrival alone, reads 0.456 and 0.184 ns at SS on the same database.
+The last column gives how far the registers on port paths lie from that mean.
+Our clock report, which takes the late arrival alone, reads 0.445 and 0.179 ns at SS on the same database, with the port registers within 10.3 and 15.5 ps of it.
 
 The two clocks are asynchronous in mission mode and need no phase or frequency relation. No port belongs to both clocks, and the chip times no path between them at the boundary.
 Inside, they meet only at the FIFO, whose Gray pointers cross through two-flop synchronizers, and at the reset handshake.
-``clk_core`` enters at the north edge next to the notch and ``clk_rx`` at the west edge. Both trees are built from LVT buffers, and the 73 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built.
+``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers, and the 73 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built.
 
 Resets
 ------
@@ -152,14 +160,38 @@ ports                             clock         budget
 
 In the shift mode (``shift``) both clocks have a 10 ns period and ``test_mode`` and ``scan_en`` are held at 1.
 The inputs get 4.0 ns max and 0 min, ``rx_valid`` and ``rx_data`` on ``clk_rx`` and all others on ``clk_core``, the resets included. The outputs get 4.0 ns max and 0 min on ``clk_core``.
-The clock-to-output of ``out_data[0]`` at the smallest load is 548 ps in the SS view and 316 ps in the FF view.
+
+The worst slack of each port group in mission mode on run ``route-k9-r6-skew`` (ns, setup at SS and hold at FF):
+
+=========================  ==========  ==========
+ports                      setup       hold
+=========================  ==========  ==========
+``rx_valid``               +1.901      +0.027
+``rx_data``                +1.891      +0.007
+``out_ready``              +0.111      +0.015
+``out_valid``              +0.299      +0.063
+``out_data``               +0.417      +0.047
+``scan_in``                +0.933      not checked
+``rst_core_n``             +0.820      not checked
+=========================  ==========  ==========
+
+The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views of that run is (ps, rise and fall):
+
+======  ================  ================
+view    smallest load     5 fF
+======  ================  ================
+SS      528.7, 529.1      541.1, 539.6
+TT      393.1, 393.7      400.9, 400.6
+FF      316.0, 316.5      321.3, 321.5
+======  ================  ================
 
 Scan test
 ---------
 
 All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,586 flops each (19,032 in all), and one load takes 1,586 shift cycles.
 The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain. No chain file is handed off, and the chains are traced from the netlist.
-The 637 ``clk_rx`` flops sit at the head of one chain, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_`` with the chain number. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
+The scan shift simulation of run ``route-k9-r6-skew`` passes through all 12 chains.
+The 637 ``clk_rx`` flops sit at the head of one chain, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10`` in chain 10. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
 
 To shift, the chip must:
 
@@ -169,18 +201,18 @@ To shift, the chip must:
 - run both clocks at 100 MHz from one source, in phase at the pins.
 
 ``scan_out`` is ANDed with ``test_mode`` and is 0 in mission mode.
-The shift mode reaches +0.904 ns setup. Its hold and removal misses are listed below.
+On run ``route-k9-r6-skew`` the shift mode has +0.909 ns of setup at SS, +0.004 ns of hold and +0.014 ns of removal at FF.
 The capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no constraint mode of its own.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of run ``route-k9-r5``:
+``make views`` writes the views from the final database of run ``route-k9-r6-skew``:
 
 =================  ===================================================================
 view               files
 =================  ===================================================================
-layout             ``mvf_fitter.gds``, with the widened straps
+layout             ``mvf_fitter.gds``
 abstract           ``mvf_fitter.lef``
 timing model       ``mvf_fitter_ss.lib``, ``mvf_fitter_tt.lib`` and ``mvf_fitter_ff.lib``
 netlist            ``mvf_fitter.v``, the final netlist with scan chains and clock trees
@@ -194,34 +226,52 @@ The shift mode is timed at chip level on the netlist and SPEF with the shift SDC
 Both SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off installation for the mean arrival, and expect ``clock_tree_built`` to be set once the trees are in. They stop the session if a pin pattern of theirs matches nothing.
 The SRAM macros have typical Liberty views only, which we use at all corners with a 10% derate instead of 5%.
 
-The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 319.95 BY 213.30`` from the origin (0, 0), the signal pins as placed above, and ``VDD`` and ``VSS`` as the M8 and M9 straps.
-A LEF macro is a rectangle, so the L is carried by the obstructions. OpenROAD writes the abstract with bloated obstructions, one rectangle over the whole box on each occupied layer, notch included.
-The views target then clips every obstruction to the L and gives the true outline as an ``OVERLAP`` obstruction of two rectangles (``flow/lef_outline.py``), so that the notch is free on every layer, and ``make check-views`` compares the LEF, Liberty and netlist pins and the outline.
-These two steps were added after run ``route-k9-r5`` and have run on test views only, so the LEF of that run still obstructs the notch (see Known limits).
+The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 319.14 BY 212.76`` from the origin (0, 0), the signal pins as placed above, and ``VDD`` and ``VSS`` as the M8 and M9 straps.
+A LEF macro is a rectangle, so the L is carried by the obstructions. OpenROAD writes the abstract with one obstruction over the whole box on each occupied layer, and the views target clips every one of them to the L (``flow/lef_outline.py``).
+In the LEF of run ``route-k9-r6-skew`` each layer from M1 to M9, and each implant layer, is obstructed by the same two rectangles, (0, 0) to (319.14, 106.38) and (0, 106.38) to (127.656, 212.76), and an ``OVERLAP`` obstruction of those two rectangles gives the true outline. The notch is free on every layer.
+
+``make check-views`` passed on these views. It found:
+
+- the LEF's 163 pins in each Liberty view, with equal directions, and its 161 signal pins in the netlist,
+- the L on ``OVERLAP``, with the notch from x = 127.656, y = 106.38 (30.0% of the box),
+- two obstruction rectangles on each of M1 to M7 that cover the L and leave the notch free,
+- 97 supply shapes on M8 and M9 for each of ``VDD`` and ``VSS``,
+- every signal pin on a box edge outside the notch (28 north, 66 south, 67 west).
 
 Known limits
 ------------
 
-The items below are open after the whole sign-off run on ``route-k9-r5``. The timing ECO that mends the hold, slew and port-buffer items is written but not part of the build, because its detailed routing ran out of the memory of the build machine.
+The items below are open after the whole sign-off run on ``route-k9-r6-skew``. The first two are the misses of that run, and both need a rebuild, because the timing ECO on the routed database cannot mend them.
 
-================================  ==========================================================  ================================================
-item                              figure                                                      notes
-================================  ==========================================================  ================================================
-hold in func                      -6.7 ps at FF on 36 endpoints, -0.7 ps at TT on one         internal scan SI paths, which matter in shift
-hold in shift                     -57 ps at SS, -38 ps at TT, -32 ps at FF                    ``scan_in`` straight into SI pins, a few
-                                                                                              ``rx_data`` pins at FF, internal SI paths
-removal in shift                  -4 ps at TT, -10 ps at FF                                   ``rst_core_n`` into the core reset synchronizer,
-                                                                                              harmless while the resets stay high
-clock slew at TT                  69.6 ps against 60 ps on 4 of 19,039 clock pins             one leaf net in lane 0, SS and FF pass
-data slew at SS                   0.434 ns against 0.32 ns on 3 pins of one net               internal
-scan port buffers                 19 scan ports meet a flop or gate with no buffer            the chip drives and loads those pins directly
-register comparison with the RTL  3 sequencer registers and weight address bits 7:6           the equivalence check passes
-abstract over the notch           one obstruction over the whole box on M1 to M9              the chip must cut the obstructions back to the
-                                                                                              L before it places or routes in the notch
-M8 strap width                    3.2 um, against the ``MAXWIDTH`` of 2.0 um in the tech LEF  the current grid keeps both rules, not yet
-                                                                                              routed
-DRC coverage                      the deck ran on 141 of 704 windows of the die               the chip's DRC covers the rest
-================================  ==========================================================  ================================================
+======================  =======================================================  ====================================================
+item                    figure                                                   notes
+======================  =======================================================  ====================================================
+setup in func           -9.6 ps at SS on 1 of 38,491 endpoints, from             the product of z0 with the five-bit top weight
+                        ``g_lane[2].u_lane.weight[13]`` to ``z_part_3[19]``      slice in lane 2, 29 LVT cells, whose capture clock
+                                                                                 arrives 67 ps before its launch clock. TT and FF
+                                                                                 pass (+0.258 and +0.343 ns)
+clock slew at TT        66.0 ps against 60 ps on 15 of 19,039 clock pins         two gated leaf nets whose drivers are already
+                                                                                 BUFx16f, ``record_clk`` of the sequencer (66.0 ps)
+                                                                                 and ``lane_clk`` of the weight store (64.5 ps).
+                                                                                 SS and FF pass
+cell count              121,978 cells after synthesis, against about 50,000      at K = 9, and 150,906 in the hand-off netlist.
+                        in the specification                                     The sign-off size check passes (115,080 without
+                                                                                 buffers and ties, at most 150,000)
+normalizer placement    registers centred at (97, 177) in the north column       about 70 um north and 30 um west of the inner
+                                                                                 corner of the L. Every path through it meets
+                                                                                 setup on this run
+DRC and LVS coverage    the DRC deck ran on 141 of the die's 704 windows         both checks take the SRAMs as their LEF pins, and
+                                                                                 LVS traces the metal to the cells' pins without
+                                                                                 device extraction, since the kit has no LVS deck.
+                                                                                 The chip's DRC and LVS cover the rest
+routing memory          46.1 GB of the build machine's 47 GB on 7 threads,       above the 40 GB aimed at, whatever the thread
+                        1 h 39 min                                               count. It limits a rebuild of the block, not the
+                                                                                 views
+release build           built stage by stage with matching inputs, not from a    the stages up to global routing come from commit
+                        clean checkout of commit 3b2c577                         1fa3b82, and the ECO database is that of the
+                                                                                 stage's second pass
+======================  =======================================================  ====================================================
 
-The current build repairs the hold, removal, slew and port-buffer items (run ``route-k9-r6``, judged at global routing), and they stay listed until a routed run signs them off.
-The README, section Status, and the run record of ``route-k9-r5`` (Rebuild on the frozen outline and the closure ECO) give the causes.
+The setup miss needs a different product structure in the lane (a four-bit top slice with the full weight handled apart) or a later capture leaf.
+The slew miss needs the tree stage to split the two nets, because it sizes leaves against 55 ps at SS on the placement estimate, which the routed wires exceed.
+The README, section Status, and the run record "Rebuild with the closure fixes, judged at global routing", section "Detailed routing, ECO and sign-off of route-k9-r6-skew", give the causes in full.

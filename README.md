@@ -60,9 +60,8 @@ Open:
 - a clean `make signoff` takes about 5 hours (1.5 to global routing, 1.7 of detailed routing, 0.5 for the ECO, the final database and 0.4 of sign-off). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
 - the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
-- CI took 24.4 minutes on commit 0a23027, over the 20 aimed at. The placed-database checks now run side by side, which has not yet been timed in a whole CI run.
+- CI took 1,480 s (24.7 minutes) on a clean checkout of commit 1027e92, with the placed-database checks side by side, over the 20 minutes aimed at. Synthesis and placement to the legal database take about 23 of those minutes on 4 threads.
 - the stitching's check that finished chains differ by at most one cell has not been seen to fire (`runs/scan_shift.rst`).
-- `doc/integration.rst` still gives the figures and known limits of run `route-k9-r5`, not those of `route-k9-r6-skew`.
 - the release run from a clean checkout of 3b2c577 has not been made; its databases were built stage by stage over two sessions with matching inputs.
 
 ## Building and testing
