@@ -238,10 +238,13 @@ A BUFx16f sits at the ``clk_core`` port. The tree builder puts its root buffers 
 ``flow/clock_balance.tcl`` therefore moves each gate after the tree is built. A gate whose registers are late on average takes its clock from an earlier net of the register tree within 80 um, and an early gate gets buffers in front of it, until the mean arrival at its registers is within 8 ps of the ungated registers' mean.
 Sign-off holds every clock pin to 60 ps of slew at TT, a corner that the flow does not time. Run ``route-k9-r5`` had 69.6 ps on 4 pins of one lane 0 leaf.
 The tree builder's own clustering (10 sinks within 50 um) left leaves up to 45 um long, whose slew is mostly wire, so that the TT figure is about 0.93 of the SS one (run ``route-k9-r6``, placement estimate). Leaves are therefore kept within 30 um (``CTS_CLUSTER_DIAMETER``).
-After the gates are balanced, every net whose worst register or macro clock pin sees more than 55 ps at SS gets the next larger buffer (up to BUFx16f) or clock gate (up to ICGx3), until none is over. This includes nets of the tree that the builder or the gate balancing gave registers as well as buffers, such as one ``settings_clk`` net with 88 ps at SS.
+After the gates are balanced, every net whose worst register or macro clock pin sees more than 50 ps at SS gets the next larger buffer (up to BUFx16f) or clock gate (up to ICGx3), until none is over. This includes nets of the tree that the builder or the gate balancing gave registers as well as buffers, such as one ``settings_clk`` net with 88 ps at SS.
+The limit comes from the routed database of run ``route-k9-r6-skew``, whose leaves read between 0.66 and 1.11 times at TT, extracted, what the hook had estimated at SS, 0.81 in the median. At 55 ps two gated leaves already at BUFx16f reached 66.0 and 64.5 ps at TT there. At 50 ps the worst ratio gives 55.5 ps.
+A net whose driver is already the largest is split in two. A copy of the driver on the same inputs takes the clock pins that lie beyond the median along the longer side of the net, since the slew of these leaves is mostly wire.
 Nets that drive only other tree cells are left alone, because a larger driver loads the net above it. Sizing every net of the tree took two of them to 96 and 132 ps at SS in a first attempt on run ``route-k9-r6``.
 The SRAM clock pins are heavy loads, and the two track SRAMs on one leaf gave it 78 ps at SS, so each leaf takes one SRAM at most.
 The lanes' sum registers are the exception. They end the longest paths of the block, the 36-bit accumulations of a registered product, and start only short paths into the divider. Balanced like the others they held 40 of the 50 worst setup endpoints at global routing (-54 ps on run ``route-k9-r6``), so their gates are balanced 35 ps late. The hold repair of the paths into them pays for it.
+The top partial products of the lanes' z multiplication (``z_part_3``, the position times the five-bit top slice of the weight) are clocked late in the same way. They held the worst endpoints at global routing (-34 ps) and the one setup miss at sign-off (-9.6 ps) on run ``route-k9-r6-skew``, while the paths out of them into ``z_product`` had 34 ps to spare. Their clock pins on each leaf get a BUFx4 of their own (about 28 ps) where that raises the worse of the two setup slacks and the group has less than 60 ps of setup into it. On run ``route-k9-r7`` that took 64 of the 198 registers.
 Port budgets count from the mean arrival at the registers, so the SDC is read again after the tree, and setup and hold are repaired against it.
 
 Routing and closure
