@@ -394,12 +394,13 @@ proc mvf_eco_route {changed_nets threads} {
       utl::info FLW 926 "eco route: window $count of [dict size $tiles], [llength $route_nets] nets, attempt $attempt"
       # On run route-k9-r7 a window's router on 4 threads stopped with heap
       # corruption and then hung in its signal handler, while one thread
-      # routed the same window clean in 25 s. A session that fails or runs
-      # past 30 minutes is therefore run again on one thread.
-      if {[catch {exec timeout -k 30 1800 $openroad -no_init -no_splash -exit -threads $threads $result.tcl >& $result.log}]} {
+      # routed the same window clean in 25 s. The crash repeated on a second
+      # run. A session that fails or runs past 10 minutes, several times a
+      # window's usual time, is therefore run again on one thread.
+      if {[catch {exec timeout -k 30 600 $openroad -no_init -no_splash -exit -threads $threads $result.tcl >& $result.log}]} {
         file rename -force $result.log $result.failed.log
         utl::warn FLW 934 "eco route: the routing session failed or timed out, see $result.failed.log, and runs again on one thread"
-        if {[catch {exec timeout -k 30 1800 $openroad -no_init -no_splash -exit -threads 1 $result.tcl >& $result.log}]} {
+        if {[catch {exec timeout -k 30 600 $openroad -no_init -no_splash -exit -threads 1 $result.tcl >& $result.log}]} {
           utl::error FLW 927 "eco route: the routing session failed, see $result.log"
         }
       }
