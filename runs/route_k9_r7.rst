@@ -46,3 +46,53 @@ overflow                        0                   0
 Setup at global routing is the flow's figure at SS in func with the global-route estimate. The worst endpoint is now a divider remainder of lane 7 (``u_divider.remainder[23]``).
 The two-mode pass buffered 2,202 scan hops and left shift hold at +5.6 ps, removal at +5.2 ps and func hold at +5.2 ps.
 The stages took 16 min 14 s (tree, 2.9 GB) and 51 min 27 s (global routing, 4.1 GB).
+
+Detailed routing
+----------------
+
+Detailed routing took 1 h 33 min on 7 threads and ended with no violation and no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 31902.
+  [INFO DRT-0199]   Number of violations = 2944.
+  [INFO DRT-0199]   Number of violations = 1579.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 09:18:19, elapsed time = 01:24:23, memory = 41969.08 (MB), peak = 44704.92 (MB)
+
+The process peaked at 45.8 GB by the flow's count, again above the 40 GB aimed at.
+
+Extraction and the ECO
+----------------------
+
+The ECO stage's first extraction of the routed database, timed in both modes at SS and FF, gave::
+
+  eco: pass 1   func  setup      9.9 ps, hold and removal     -8.8 ps
+  eco: pass 1   shift setup   1036.2 ps, hold and removal     -8.4 ps
+  eco: pass 1   slew 11, capacitance 0 violations
+  eco: repaired 1 func  setup      9.9 ps, hold and removal      3.0 ps
+  eco: repaired 1 shift setup   1036.2 ps, hold and removal      4.1 ps
+  eco: repaired 1 slew 5, capacitance 0 violations
+
+Setup in func at SS is positive after extraction, against -9.5 ps at the same point of ``route-k9-r6-skew``, so the late capture closed the setup miss before any ECO edit.
+The hold misses are of the kind that the ECO mended on ``route-k9-r6-skew``.
+
+The clock slew at TT was read on the same extraction with the TT Liberty (OpenSTA, every register and macro clock pin of each net driven by a tree buffer or clock gate, not the tree buffers' own inputs).
+The worst leaf reads 50.1 ps (``clknet_3_4_0_u_sequencer.record_clk``, 8 pins after the split), against 66.0 ps in sign-off on ``route-k9-r6-skew`` and the specification's 60 ps.
+This is the project's own reading of the flow's extraction, not the sign-off figure.
+
+The ECO did not finish.
+Its router for the second of 17 windows stopped on 4 threads with heap corruption and then hung in its signal handler instead of exiting::
+
+  corrupted size vs. prev_size
+  Signal 6 received
+
+The stage waited on it for 55 minutes until the session was stopped.
+The same window session, run again by hand on one thread, routed clean in 25 s with no violation.
+The window script now runs a session that fails or passes 10 minutes again on one thread (``flow/eco_route.tcl``).
+A second run of the stage met the same crash in the same window, and the one-thread rerun started, but a watch script that stopped hung routers stopped that rerun as well, so the fallback has not yet routed a window inside the stage.
+
+Not run
+-------
+
+The ECO stage to its end, the final database, the sign-off run, the own checks on the routed database, ``make views`` and ``make reports`` were not run on ``route-k9-r7``.
+The routed database and its stamps are kept, so ``make signoff`` resumes from the ECO stage.

@@ -54,8 +54,10 @@ Closed:
 
 Open:
 
-- setup: -9.6 ps at SS in func on one endpoint, the product of z0 with the five-bit top weight slice in lane 2 (`z_part_3[19]`), 29 LVT cells with a capture clock 67 ps earlier than its launch clock. The ECO's repair was taken back by the edited nets' wires. The fix needs a rebuild (a four-bit top slice with the full weight handled apart, or a later capture leaf).
-- clock slew at TT: 66.0 ps on 15 pins of two gated nets whose drivers are already the largest buffer. The tree stage has to split such a net, which needs a rebuild from the tree.
+- setup: -9.6 ps at SS in func on one endpoint of release 1.0, the product of z0 with the five-bit top weight slice in lane 2 (`z_part_3[19]`), 29 LVT cells with a capture clock 67 ps earlier than its launch clock.
+- clock slew at TT: 66.0 ps on 15 pins of two gated nets of release 1.0 whose drivers are already the largest buffer.
+- the rebuild `route-k9-r7` (commit 57f1b3d, from the clock tree on) fixes both in the tree hook: the z_part_3 registers get a late leaf where that raises the worse of their setup slacks, and leaves are held to 50 ps at SS and split when their driver is already the largest (`runs/route_k9_r7.rst`). It is routed with no violation, and the ECO stage's extraction reads setup +9.9 ps in func at SS and our own TT reading of the leaves 50.1 ps at worst. Hold (-8.8 ps) and 11 slew violations before the ECO are of the kind the ECO mended on `route-k9-r6-skew`. Its ECO stage stopped when one window's router crashed on 4 threads and hung; the window routes clean on one thread, and the stage now falls back to one thread. The ECO, the final database and the sign-off run of `route-k9-r7` are still to run, and `make signoff` resumes from the ECO stage.
+- the outline is derived from the synthesized area at every build, so the RTL change after the freeze moved it from the frozen 319.95 x 213.30 um to 319.14 x 212.76 um (67,900 um2, within the 68,250 um2 limit). Holding the frozen box needs the floorplan script's fixed-area setting and a rebuild from the floorplan.
 - detailed routing needs 46.1 GB of the machine's 47 GB whatever its thread count (7 threads, 1 h 39 min), above the 40 GB aimed at.
 - a clean `make signoff` takes about 5 hours (1.5 to global routing, 1.7 of detailed routing, 0.5 for the ECO, the final database and 0.4 of sign-off). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
 - the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
