@@ -173,25 +173,47 @@ proc mvf_eco_route {changed_nets threads} {
     }
 
     # WINDOW
-    # The die shrinks to the window, and the gcell grid keeps its lines, so
-    # that the guides stay on it. Whatever lies clear of the window goes.
+    # Instances within 1 um of the window stay as obstacles, and the die of
+    # the session holds all of them: a cell or tap that lay outside the die
+    # made the router corrupt its heap and stop (run route-k9-r7, window 2 of
+    # pass 1, which kept 52 cells and taps beyond its edges; with the die
+    # grown over them, or with them left out, the window routed clean). The
+    # die grows from the window by whole gcells, so that the gcell grid keeps
+    # its lines and the guides stay on it. Whatever lies clear goes.
+    set full [$block getDieArea]
     lassign $window x1 y1 x2 y2
-    $block setDieArea [odb::new_Rect $x1 $y1 $x2 $y2]
-    set grid [$block getGCellGrid]
-    $grid resetGrid
-    $grid addGridPatternX {*}$grid_pattern_x
-    $grid addGridPatternY {*}$grid_pattern_y
     set margin [$block getDbUnitsPerMicron]
     set outer_x1 [expr {$x1 - $margin}]
     set outer_y1 [expr {$y1 - $margin}]
     set outer_x2 [expr {$x2 + $margin}]
     set outer_y2 [expr {$y2 + $margin}]
+    lassign $window kept_x1 kept_y1 kept_x2 kept_y2
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {[$box xMin] > $outer_x2 || [$box xMax] < $outer_x1 || [$box yMin] > $outer_y2 || [$box yMax] < $outer_y1} {
         odb::dbInst_destroy $inst
+        continue
       }
+      set kept_x1 [expr {min($kept_x1, [$box xMin])}]
+      set kept_y1 [expr {min($kept_y1, [$box yMin])}]
+      set kept_x2 [expr {max($kept_x2, [$box xMax])}]
+      set kept_y2 [expr {max($kept_y2, [$box yMax])}]
     }
+    set step_x [lindex $grid_pattern_x 2]
+    set step_y [lindex $grid_pattern_y 2]
+    lassign $grid_first first_x first_y
+    set die_x1 [expr {max($first_x, $x1 - (($x1 - $kept_x1 + $step_x - 1) / $step_x) * $step_x)}]
+    set die_y1 [expr {max($first_y, $y1 - (($y1 - $kept_y1 + $step_y - 1) / $step_y) * $step_y)}]
+    set count_x [expr {max(1, ($kept_x2 - $die_x1 + $step_x - 1) / $step_x)}]
+    set count_y [expr {max(1, ($kept_y2 - $die_y1 + $step_y - 1) / $step_y)}]
+    set die_x2 [expr {min([$full xMax], $die_x1 + $count_x * $step_x)}]
+    set die_y2 [expr {min([$full yMax], $die_y1 + $count_y * $step_y)}]
+    puts "window $x1 $y1 $x2 $y2, die $die_x1 $die_y1 $die_x2 $die_y2"
+    $block setDieArea [odb::new_Rect $die_x1 $die_y1 $die_x2 $die_y2]
+    set grid [$block getGCellGrid]
+    $grid resetGrid
+    $grid addGridPatternX $die_x1 $count_x $step_x
+    $grid addGridPatternY $die_y1 $count_y $step_y
 
     # HELD NETS
     # The router reads only the special wires of a special net, so every
@@ -385,6 +407,7 @@ proc mvf_eco_route {changed_nets threads} {
       foreach {variable value} [list work $work lefs $lefs layers $layers splices $splices \
           route_nets $route_nets held_nets $held_nets kept_wires [dict keys $extra] window $window \
           grid_pattern_x [list $x1 $count_x $step_x] grid_pattern_y [list $y1 $count_y $step_y] \
+          grid_first [list [lindex $grid_x 0] [lindex $grid_y 0]] \
           guide_file $result.guide end_iteration [expr {$attempt == 1 ? 10 : 64}] result $result] {
         puts $params [list set $variable $value]
       }
@@ -392,17 +415,11 @@ proc mvf_eco_route {changed_nets threads} {
       close $params
 
       utl::info FLW 926 "eco route: window $count of [dict size $tiles], [llength $route_nets] nets, attempt $attempt"
-      # On run route-k9-r7 a window's router on 4 threads stopped with heap
-      # corruption and then hung in its signal handler, while one thread
-      # routed the same window clean in 25 s. The crash repeated on a second
-      # run. A session that fails or runs past 10 minutes, several times a
-      # window's usual time, is therefore run again on one thread.
+      # A router that stops on a crash can hang in its signal handler (run
+      # route-k9-r7), so a session that runs past 10 minutes, many times a
+      # window's usual time, is stopped and fails the stage.
       if {[catch {exec timeout -k 30 600 $openroad -no_init -no_splash -exit -threads $threads $result.tcl >& $result.log}]} {
-        file rename -force $result.log $result.failed.log
-        utl::warn FLW 934 "eco route: the routing session failed or timed out, see $result.failed.log, and runs again on one thread"
-        if {[catch {exec timeout -k 30 600 $openroad -no_init -no_splash -exit -threads 1 $result.tcl >& $result.log}]} {
-          utl::error FLW 927 "eco route: the routing session failed, see $result.log"
-        }
+        utl::error FLW 927 "eco route: the routing session failed or timed out, see $result.log"
       }
       set in [open $result.txt]
       set violations [string trim [read $in]]
