@@ -269,6 +269,9 @@ The repair times an edited net without any wire, so a second pass extracts the r
 Setup is mended first by swapping RVT cells for their LVT versions. In the kit the two versions have the same pins and obstructions and differ only in their implant layers, so a swap needs no routing.
 Sizing and input swaps follow, and their nets keep their extracted wires while they are timed. No buffer is added for setup, because its new net would be timed without any wire.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.
+The nets are routed by windows, each the box of its nets' guides and two gcells more on each side, with the cells within 1 um of it kept as obstacles.
+The session's die grows from the window by whole gcells until it holds every kept cell: on run ``route-k9-r7`` a window whose die was the window itself, with 52 kept cells and taps outside it, made the router corrupt its heap on one thread and on four, and the same window routed clean with the grown die.
+A session that fails, or runs past 10 minutes since a crashed router can hang, fails the stage.
 
 Test
 ----
