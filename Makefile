@@ -290,10 +290,12 @@ clean:
 # The whole sign-off command and every own check run, and the target fails
 # when any of them fails.
 SIGNOFF_OUT := build/signoff/full
+# A release run records its figures in runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS :=
 
 signoff: $(STAMPS)/final.done
 	status=0; \
-	signoff run signoff/mvf_fitter.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/mvf_fitter.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
