@@ -91,8 +91,78 @@ The same window session, run again by hand on one thread, routed clean in 25 s w
 The window script now runs a session that fails or passes 10 minutes again on one thread (``flow/eco_route.tcl``).
 A second run of the stage met the same crash in the same window, and the one-thread rerun started, but a watch script that stopped hung routers stopped that rerun as well, so the fallback has not yet routed a window inside the stage.
 
-Not run
--------
+The cause of the crash
+----------------------
 
-The ECO stage to its end, the final database, the sign-off run, the own checks on the routed database, ``make views`` and ``make reports`` were not run on ``route-k9-r7``.
-The routed database and its stamps are kept, so ``make signoff`` resumes from the ECO stage.
+The crash was not a matter of threads. A copy of the window's session, run again on the same inputs, stopped the same way on one thread and on four, with "corrupted size vs. prev_size" or "corrupted double-linked list", and gdb placed the abort in the router's region query set-up (``drt::frRegionQuery::Impl::init``, called from ``io::Parser::postProcess``), so the heap had been damaged while the design was read in.
+Cut-down copies of the session gave the cause:
+
+===============================================================  ==================
+session                                                          result
+===============================================================  ==================
+held nets in eight parts, each alone, and none at all            all eight and the empty one crash
+no earlier window's wires read                                   crash
+every supply shape kept, not only those near the window          segmentation fault
+window two gcells larger on each side                            clean, 0 violations
+cells kept outside the window removed                            clean, 0 violations
+die grown over the kept cells, window and guides unchanged       clean, 0 violations
+===============================================================  ==================
+
+The session keeps every cell within 1 um of the window as an obstacle, but its die was the window itself, so 52 kept cells and taps lay wholly or partly outside the die.
+The run by hand on one thread that routed clean in the first attempt was a matter of the heap's layout, not of the thread count.
+The window script now grows the session's die from the window by whole gcells until it holds every kept cell, with the gcell grid on the same lines, so that the guides stay on it (``flow/eco_route.tcl``, commit 7000a65).
+With that die the window routes clean on four threads (die 5.70 to 32.49 um by 92.34 to 135.09 um for the window 7.98 to 29.64 um by 122.55 to 126.54 um; a kept macro makes it tall).
+The one-thread rerun, which had only hidden the crash, was removed, and a session that fails or runs past 10 minutes fails the stage.
+
+The ECO to its end
+------------------
+
+``make signoff`` then ran the ECO stage again from the routed database, with the same edits as before::
+
+  [INFO FLW-0932] eco route: 114 nets routed in 17 windows, 150564 other nets unchanged
+  eco: pass 2   func  setup      9.9 ps, hold and removal      2.0 ps
+  eco: pass 2   shift setup   1036.2 ps, hold and removal      4.1 ps
+  eco: pass 2   slew 0, capacitance 0 violations
+  eco: clean after 1 passes
+
+Four held nets were routed again with their windows' nets to clear a violation (``_014744_``, ``_000892_``, ``net26502``, ``net41372``).
+
+Sign-off
+--------
+
+The whole sign-off command then ran on the final database (commit 2744848: the inputs of 57f1b3d with the ECO window fix of 7000a65).
+Every check passed except two items, and those two were the command's call to remove the two pending rows, under which nothing failed any more::
+
+  FAIL  slack        45 of 46 items passed, 589 s
+        fail pending/setup/func/SS: nothing fails under the pending row mvf_fitter:slack:setup/func/SS: remove the row
+  FAIL  clocks       16 of 17 items passed, 941 s
+        fail pending/slew/*/TT: nothing fails under the pending row mvf_fitter:clocks:slew/*/TT: remove the row
+  SIGNOFF FAIL mvf_fitter (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rows were removed (commit 0b7cddd), and the whole command ran again on the same database with ``--record`` (``build/signoff/record_r7``), which writes the figures to ``runs/signoff.csv``::
+
+  SIGNOFF PASS mvf_fitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run with the release bars (``--release``) started beside it was stopped by the kernel's out-of-memory killer, with 14.7 GB in the command's own process, so two whole sign-off runs do not fit side by side on the build machine.
+The own checks of ``make signoff`` passed on the final database: SLVT ban (0 SLVT, LVT share 43.8% without fill, decap and taps), the routed floorplan rules with 12 chains of 1,586 flops, the clock report, the scan shift simulation through all 12 chains and the four-state reset simulation.
+``make views`` and ``make check-views`` passed, and ``make reports`` wrote the excerpt in ``route_k9_r7_reports.rst``.
+The figures of the run, from its report (the same in the recorded run):
+
+==============================  ==============================================================================
+item                            figure
+==============================  ==============================================================================
+setup, func, SS                 +9.9 ps, ``g_lane[5].u_lane.sum_z[2]`` to ``sum_z[39]`` (was -9.6 ps on z_part_3 in r6-skew)
+setup, func, TT and FF          +260 ps and +344 ps
+hold, both modes                +23.3 ps at SS, +12.3 ps at TT, +2.5 ps at FF
+removal, shift                  +58 ps at SS, +30 ps at TT, +16 ps at FF
+clock slew at TT                49.99 ps at worst, 0 of 19,039 pins over 60 ps (was 66.0 ps on 15 pins)
+clock insertion, mean           clk_core 0.423 ns, clk_rx 0.165 ns at SS
+port-register skew              clk_core 7.6 ps, clk_rx 12.6 ps at SS in func
+data slew, capacitance          0 pins over in both modes at each corner; worst 0.316 ns against 0.32 ns at SS
+IR drop at SS, 3 mW per SRAM    VDD 2.38%, VSS 2.65%
+power on the workload at SS     80.1 mW
+routing                         0 violations, 0 shorts, 0 opens, wire 637,736 um
+DRC                             0 violations on 141 of 704 windows; 83,860 markers in stock-block rules, not judged
+cells                           121,978 after synthesis, 19,038 registers
+==============================  ==============================================================================
+
