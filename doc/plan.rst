@@ -291,7 +291,7 @@ Floorplan
 
 The outline is an L. Its bounding box is W by H with W = 1.5 H, and the northeast 0.6 W by 0.5 H (30% of the box) is cut out for the chip's timing receiver.
 The die is the box, and the notch has no rows, a hard placement blockage and routing obstructions on M1 to M9.
-``flow/floorplan.py`` derives the outline from the synthesized cell area, with 26% growth for scan, taps, the tree and repair, at 50% utilization over the L.
+``flow/floorplan.py`` derives the outline from a standard-cell area, set from the synthesized cell area with 26% growth for scan, taps, the tree and repair, at 50% utilization over the L.
 The growth is the one measured from synthesis to routing in run ``route-k9-r4m``, where the standard cells with taps took 20,428 um2 for 16,231 um2 synthesized (50.2% of the L on a box of 319.1 x 212.8 um):
 
 - cells 16,231 um2 x 1.26 = 20,452 um2, macros 2,857 um2,
@@ -302,7 +302,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as of commit 3a525c3, its last change. The freeze was declared once run ``route-k9-r4m`` had been routed and signed off in full, in the commit that adds this section.
-The outline above is the frozen one. Any later RTL change needs a reason from a report, a review or a failing test, and it moves the outline only if the measured routed area leaves 50% over the L by more than one point.
+The outline above was frozen with the RTL. Any later RTL change needs a reason from a report, a review or a failing test, and it moves the outline only if the measured routed area leaves 50% over the L by more than one point.
+
+Until run ``route-k9-r7`` the script derived the outline from each synthesis, so the one RTL change since the freeze (below) moved it without a decision: the synthesized area fell from 16,231 to 16,140 um2 (0.6%), and from run ``route-k9-r6`` on the box is 319.14 x 212.76 um (67,900 um2), with the notch from (127.656, 106.38) to the box's northeast corner.
+That box is the one that release 1.0 and the integration notes give, it is within the die-area limit of 68,250 um2, and it keeps 50.0% over the L, so it is now the frozen outline.
+``flow/floorplan.mk`` holds it with a fixed standard-cell area of 20,336 um2 (16,140 um2 x 1.26), and the script no longer reads the synthesized area. An RTL change moves the outline only by changing that setting.
 
 One change has been made since the freeze, for the sign-off command's register comparison on run ``route-k9-r5``, which matched 19,633 of 19,636 registers:
 
