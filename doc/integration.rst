@@ -3,17 +3,18 @@ mvf_fitter integration notes
 
 The block is the multi-vertex fitter of one Level-1 track trigger processor, built flat on ASAP7 without SLVT cells.
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
-It holds eight SRAM macros and 150,906 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
+It holds eight SRAM macros and 150,911 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-The figures here come from run ``route-k9-r6-skew``, the routed database of release 1.0, and from the whole sign-off run on it (commit 3b2c577), unless another run is named.
-That run ended SIGNOFF OPEN with 26 checks passing. The block is not signed off. Its two misses and the other open limits are listed under Known limits below.
+The figures here come from run ``route-k9-r7`` and from the whole sign-off run on its final database (flow inputs of commit 2744848), unless another run is named.
+Run ``route-k9-r7`` took its placement from run ``route-k9-r6-skew`` (same inputs) and was rebuilt from the clock tree on, so the outline, pins, macros and register positions named below for ``route-k9-r6-skew`` are those of ``route-k9-r7`` too.
+The whole sign-off run with the figures recorded ended SIGNOFF PASS. The open limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
 Outline
 -------
 
 The die origin (0, 0) is the lower-left corner of the bounding box, and all coordinates are in um from it.
-The floorplan script derives the outline from the synthesized cell area by the rule in the specification, section Floorplan.
+The floorplan script derives the outline by the rule in the specification, section Floorplan, from a fixed standard-cell area of 20,336 um2, so that a new synthesis does not move it.
 On run ``route-k9-r6-skew`` it gave a box of 319.14 by 212.76 um, and the notch is its northeast 0.6 W by 0.5 H, 191.484 by 106.38 um (30.0% of the box).
 The outline is the polygon (0, 0), (319.14, 0), (319.14, 106.38), (127.656, 106.38), (127.656, 212.76), (0, 212.76).
 
@@ -26,7 +27,7 @@ core box               1.08, 1.08          318.06, 211.68
 =====================  ==================  ==================
 
 The core has 780 rows of 0.27 um. Rows at and above y = 105.30 end at x = 126.576, one margin short of the notch.
-Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of run ``route-k9-r6-skew`` found no instance, row, pin, wire, via or supply shape inside it.
+Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of run ``route-k9-r7`` found no instance, row, pin, wire, via or supply shape inside it.
 The standard cells with taps take 20,546 um2 on that run, 50.5% of the L.
 
 We call the part of the L north of the notch's south edge the north column, and the part east of its west edge the east arm.
@@ -87,7 +88,7 @@ Our IR check feeds each rail at fixed points on M9 under a bump array that we as
 - no bump whose pad reaches into the notch, which leaves 16 bumps on each rail,
 - under each pad, every M9 strap of the rail fed at three points 6 um apart (162 points on each rail).
 
-The static drop in the sign-off run of ``route-k9-r6-skew`` is worst at weight A, bank 1 (``u_weight_store.g_buffer[0].g_bank[1].u_sram.u_macro``) on both rails:
+The static drop in the sign-off run of ``route-k9-r7`` is worst at weight A, bank 1 (``u_weight_store.g_buffer[0].g_bank[1].u_sram.u_macro``) on both rails:
 
 =====  ===================  ======  ===========================
 rail   drop at SS           limit   worst point
@@ -98,23 +99,23 @@ VSS    2.65% (16.7 mV)      3%      (39.17, 22.94)
 
 If the chip feeds the block through other bumps, these figures do not hold, and the IR check has to be run again on the chip's feed points.
 Dynamic drop was not measured.
-Power on the sustained workload of the testbench (``test=workload``) is 80.0 mW at SS on run ``route-k9-r6-skew``. Its activity comes from a simulation without cell delays, so glitch power is not included.
+Power on the sustained workload of the testbench (``test=workload``) is 80.1 mW at SS on run ``route-k9-r7``. Its activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
 ------
 
-The figures in this table are the sign-off figures of run ``route-k9-r6-skew`` with extracted parasitics.
+The figures in this table are the sign-off figures of run ``route-k9-r7`` with extracted parasitics.
 
 ============  =========  ========  =======================  ======================  ==========================
 clock         frequency  period    uncertainty              mean arrival SS/TT/FF   port registers at SS
 ============  =========  ========  =======================  ======================  ==========================
-``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.416/0.317/0.259 ns    within 8.7 ps (limit 58.8)
-``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.165/0.118/0.093 ns    within 12.4 ps (limit 200)
+``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.423/0.323/0.265 ns    within 7.6 ps (limit 58.8)
+``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.165/0.119/0.093 ns    within 12.6 ps (limit 200)
 ============  =========  ========  =======================  ======================  ==========================
 
 The mean arrival is each register's clock latency, midway between early and late, averaged over the clock's registers without the clock gates and macros.
 The last column gives how far the registers on port paths lie from that mean.
-Our clock report, which takes the late arrival alone, reads 0.445 and 0.179 ns at SS on the same database, with the port registers within 10.3 and 15.5 ps of it.
+Our clock report, which takes the late arrival alone, reads 0.452 and 0.179 ns at SS on the same database, with the port registers within 9.2 and 15.7 ps of it.
 
 The two clocks are asynchronous in mission mode and need no phase or frequency relation. No port belongs to both clocks, and the chip times no path between them at the boundary.
 Inside, they meet only at the FIFO, whose Gray pointers cross through two-flop synchronizers, and at the reset handshake.
@@ -161,18 +162,18 @@ ports                             clock         budget
 In the shift mode (``shift``) both clocks have a 10 ns period and ``test_mode`` and ``scan_en`` are held at 1.
 The inputs get 4.0 ns max and 0 min, ``rx_valid`` and ``rx_data`` on ``clk_rx`` and all others on ``clk_core``, the resets included. The outputs get 4.0 ns max and 0 min on ``clk_core``.
 
-The worst slack of each port group in mission mode on run ``route-k9-r6-skew`` (ns, setup at SS and hold at FF):
+The worst slack of each port group in mission mode on run ``route-k9-r7`` (ns, setup at SS and hold at FF):
 
 =========================  ==========  ==========
 ports                      setup       hold
 =========================  ==========  ==========
-``rx_valid``               +1.901      +0.027
-``rx_data``                +1.891      +0.007
-``out_ready``              +0.111      +0.015
-``out_valid``              +0.299      +0.063
-``out_data``               +0.417      +0.047
-``scan_in``                +0.933      not checked
-``rst_core_n``             +0.820      not checked
+``rx_valid``               +1.901      +0.028
+``rx_data``                +1.892      +0.007
+``out_ready``              +0.113      +0.013
+``out_valid``              +0.301      +0.063
+``out_data``               +0.414      +0.048
+``scan_in``                +0.932      not checked
+``rst_core_n``             +0.854      not checked
 =========================  ==========  ==========
 
 The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views of that run is (ps, rise and fall):
@@ -180,9 +181,9 @@ The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views of that ru
 ======  ================  ================
 view    smallest load     5 fF
 ======  ================  ================
-SS      528.7, 529.1      541.1, 539.6
-TT      393.1, 393.7      400.9, 400.6
-FF      316.0, 316.5      321.3, 321.5
+SS      537.4, 537.7      549.8, 548.2
+TT      400.7, 401.3      408.5, 408.2
+FF      322.8, 323.3      328.1, 328.3
 ======  ================  ================
 
 Scan test
@@ -190,7 +191,7 @@ Scan test
 
 All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,586 flops each (19,032 in all), and one load takes 1,586 shift cycles.
 The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain. No chain file is handed off, and the chains are traced from the netlist.
-The scan shift simulation of run ``route-k9-r6-skew`` passes through all 12 chains.
+The scan shift simulation of run ``route-k9-r7`` passes through all 12 chains.
 The 637 ``clk_rx`` flops sit at the head of one chain, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10`` in chain 10. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
 
 To shift, the chip must:
@@ -201,13 +202,13 @@ To shift, the chip must:
 - run both clocks at 100 MHz from one source, in phase at the pins.
 
 ``scan_out`` is ANDed with ``test_mode`` and is 0 in mission mode.
-On run ``route-k9-r6-skew`` the shift mode has +0.909 ns of setup at SS, +0.004 ns of hold and +0.014 ns of removal at FF.
+On run ``route-k9-r7`` the shift mode has +0.914 ns of setup at SS, +0.003 ns of hold and +0.016 ns of removal at FF.
 The capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no constraint mode of its own.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of run ``route-k9-r6-skew``:
+``make views`` writes the views from the final database of run ``route-k9-r7``:
 
 =================  ===================================================================
 view               files
@@ -228,7 +229,7 @@ The SRAM macros have typical Liberty views only, which we use at all corners wit
 
 The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 319.14 BY 212.76`` from the origin (0, 0), the signal pins as placed above, and ``VDD`` and ``VSS`` as the M8 and M9 straps.
 A LEF macro is a rectangle, so the L is carried by the obstructions. OpenROAD writes the abstract with one obstruction over the whole box on each occupied layer, and the views target clips every one of them to the L (``flow/lef_outline.py``).
-In the LEF of run ``route-k9-r6-skew`` each layer from M1 to M9, and each implant layer, is obstructed by the same two rectangles, (0, 0) to (319.14, 106.38) and (0, 106.38) to (127.656, 212.76), and an ``OVERLAP`` obstruction of those two rectangles gives the true outline. The notch is free on every layer.
+In the LEF of run ``route-k9-r7`` each layer from M1 to M9, and each implant layer, is obstructed by the same two rectangles, (0, 0) to (319.14, 106.38) and (0, 106.38) to (127.656, 212.76), and an ``OVERLAP`` obstruction of those two rectangles gives the true outline. The notch is free on every layer.
 
 ``make check-views`` passed on these views. It found:
 
@@ -241,37 +242,32 @@ In the LEF of run ``route-k9-r6-skew`` each layer from M1 to M9, and each implan
 Known limits
 ------------
 
-The items below are open after the whole sign-off run on ``route-k9-r6-skew``. The first two are the misses of that run, and both need a rebuild, because the timing ECO on the routed database cannot mend them.
+Nothing fails in the whole sign-off run of ``route-k9-r7``. The items below are limits of the block or of its checks that are not sign-off failures.
 
 ======================  =======================================================  ====================================================
 item                    figure                                                   notes
 ======================  =======================================================  ====================================================
-setup in func           -9.6 ps at SS on 1 of 38,491 endpoints, from             the product of z0 with the five-bit top weight
-                        ``g_lane[2].u_lane.weight[13]`` to ``z_part_3[19]``      slice in lane 2, 29 LVT cells, whose capture clock
-                                                                                 arrives 67 ps before its launch clock. TT and FF
-                                                                                 pass (+0.258 and +0.343 ns)
-clock slew at TT        66.0 ps against 60 ps on 15 of 19,039 clock pins         two gated leaf nets whose drivers are already
-                                                                                 BUFx16f, ``record_clk`` of the sequencer (66.0 ps)
-                                                                                 and ``lane_clk`` of the weight store (64.5 ps).
-                                                                                 SS and FF pass
-cell count              121,978 cells after synthesis, against about 50,000      at K = 9, and 150,906 in the hand-off netlist.
+setup margin            +9.9 ps at SS in func, ``g_lane[5].u_lane.sum_z[2]``     0.8% of the period. The lanes' z products were
+                        to ``sum_z[39]``                                         the worst paths of the runs before, and the top
+                                                                                 partial product now has a later capture clock.
+                                                                                 TT and FF have +0.260 and +0.344 ns
+hold margin             +2.5 ps at FF, ``g_lane[7].u_lane.z_product[32]`` to     the hold repair before routing keeps 5 ps, and
+                        ``sum_z[32]``                                            the timing ECO 3 ps, on their own estimates
+cell count              121,978 cells after synthesis, against about 50,000      at K = 9, and 150,911 in the hand-off netlist.
                         in the specification                                     The sign-off size check passes (115,080 without
                                                                                  buffers and ties, at most 150,000)
 normalizer placement    registers centred at (97, 177) in the north column       about 70 um north and 30 um west of the inner
-                                                                                 corner of the L. Every path through it meets
-                                                                                 setup on this run
+                        (run ``route-k9-r6-skew``, the same placement)           corner of the L. Every path through it meets
+                                                                                 setup
 DRC and LVS coverage    the DRC deck ran on 141 of the die's 704 windows         both checks take the SRAMs as their LEF pins, and
                                                                                  LVS traces the metal to the cells' pins without
                                                                                  device extraction, since the kit has no LVS deck.
                                                                                  The chip's DRC and LVS cover the rest
-routing memory          46.1 GB of the build machine's 47 GB on 7 threads,       above the 40 GB aimed at, whatever the thread
-                        1 h 39 min                                               count. It limits a rebuild of the block, not the
+routing memory          45.8 GB of the build machine's 47 GB on 7 threads,       above the 40 GB aimed at, whatever the thread
+                        1 h 33 min (run ``route-k9-r7``)                         count. It limits a rebuild of the block, not the
                                                                                  views
-release build           built stage by stage with matching inputs, not from a    the stages up to global routing come from commit
-                        clean checkout of commit 3b2c577                         1fa3b82, and the ECO database is that of the
-                                                                                 stage's second pass
+SRAM models             typical Liberty only                                     paths through the macros, power and IR drop are
+                                                                                 estimates
 ======================  =======================================================  ====================================================
 
-The setup miss needs a different product structure in the lane (a four-bit top slice with the full weight handled apart) or a later capture leaf.
-The slew miss needs the tree stage to split the two nets, because it sizes leaves against 55 ps at SS on the placement estimate, which the routed wires exceed.
-The README, section Status, and the run record "Rebuild with the closure fixes, judged at global routing", section "Detailed routing, ECO and sign-off of route-k9-r6-skew", give the causes in full.
+The run record "Late capture of the top partial products and split clock leaves" gives the closure changes of ``route-k9-r7`` and its sign-off figures.
