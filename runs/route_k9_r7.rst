@@ -144,6 +144,10 @@ The rows were removed (commit 0b7cddd), and the whole command ran again on the s
   SIGNOFF PASS mvf_fitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 A run with the release bars (``--release``) started beside it was stopped by the kernel's out-of-memory killer, with 14.7 GB in the command's own process, so two whole sign-off runs do not fit side by side on the build machine.
+Run alone afterwards (``build/signoff/release_r7``), with the release run's ECO stage beside it, the release bars passed::
+
+  SIGNOFF PASS mvf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks of ``make signoff`` passed on the final database: SLVT ban (0 SLVT, LVT share 43.8% without fill, decap and taps), the routed floorplan rules with 12 chains of 1,586 flops, the clock report, the scan shift simulation through all 12 chains and the four-state reset simulation.
 ``make views`` and ``make check-views`` passed, and ``make reports`` wrote the excerpt in ``route_k9_r7_reports.rst``.
 The figures of the run, from its report (the same in the recorded run):

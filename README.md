@@ -39,7 +39,7 @@ Sign-off figures come from the whole `signoff run ... --record` in both modes at
 
 ## Status
 
-The block is signed off: the whole sign-off run on `route-k9-r7` ended SIGNOFF PASS with 28 checks passing and none open, and `signoff/pending` is gone. Every own check passed on its final database.
+The block is signed off: the whole sign-off run on `route-k9-r7` ended SIGNOFF PASS with 28 checks passing and none open, the run with the release bars ended SIGNOFF PASS with 29, and `signoff/pending` is gone. Every own check passed on its final database.
 Release 1.0 was cut from run `route-k9-r6-skew` (commit 3b2c577) with two misses listed, both closed on `route-k9-r7`. The next release is to be cut from a run of `make signoff` from a clean checkout; that run, of commit 008505a, was under way when this page was written, and its logs had matched those of `route-k9-r7` line for line, figures included, through global routing and the two-mode pass.
 
 Closed:
@@ -52,11 +52,11 @@ Closed:
 - on `route-k9-r7`: every sign-off check, including setup (+9.9 ps) and clock slew at TT (50.0 ps), the two misses of release 1.0,
 - the own checks on `route-k9-r7`: four-state reset simulation, scan shift through all 12 chains, clock insertion and port-register skew, SLVT ban and LVT share, and the routed floorplan rules,
 - `make views`, `make check-views` and `make reports` on the final database of `route-k9-r7` (excerpt in `runs/route_k9_r7_reports.rst`).
+- the release bars: `signoff run --release` on `route-k9-r7` ended SIGNOFF PASS with 29 checks passing, its figures within the record's tolerance.
 
 Open:
 
 - the release run from a clean checkout: see Status above.
-- the run with the release bars (`signoff run --release`) on `route-k9-r7` has not completed: its first attempt, beside the recorded run, was stopped by the out-of-memory killer.
 - detailed routing needs 45.8 GB of the machine's 47 GB whatever its thread count (7 threads, 1 h 33 min on `route-k9-r7`), above the 40 GB aimed at. Nothing else can run beside it, and two whole sign-off runs side by side ran out of memory.
 - a clean `make signoff` takes about 5 hours (1.5 to global routing, 1.6 of detailed routing, 0.5 for the ECO and the final database, 0.5 of sign-off and own checks). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
 - the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
