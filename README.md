@@ -10,7 +10,7 @@ The picture is the final database of run `route-k9-r7`, drawn by `flow/layout_pi
 
 ## Targets and results
 
-Sign-off figures come from the whole `signoff run ... --record` in both modes at SS, TT and FF on run `route-k9-r7` (`runs/route_k9_r7.rst`), which ended SIGNOFF PASS. Its placement is that of run `route-k9-r6-skew` (commit 1fa3b82, same inputs), its clock tree, global and detailed routing were built by commit 57f1b3d, and its ECO, final database and sign-off by commit 2744848; the flow inputs of these commits are the same from the clock tree on, apart from the ECO window fix. The report excerpt is `runs/route_k9_r7_reports.rst`, and the runs table is `runs/runs.rst`.
+Sign-off figures come from the whole `signoff run ... --record` in both modes at SS, TT and FF on run `route-k9-r7` (`runs/route_k9_r7.rst`), which ended SIGNOFF PASS, and equal those of the release run `release-008505a` from a clean checkout of commit 008505a. Its placement is that of run `route-k9-r6-skew` (commit 1fa3b82, same inputs), its clock tree, global and detailed routing were built by commit 57f1b3d, and its ECO, final database and sign-off by commit 2744848; the flow inputs of these commits are the same from the clock tree on, apart from the ECO window fix. The report excerpt is `runs/route_k9_r7_reports.rst`, and the runs table is `runs/runs.rst`.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -40,7 +40,8 @@ Sign-off figures come from the whole `signoff run ... --record` in both modes at
 ## Status
 
 The block is signed off: the whole sign-off run on `route-k9-r7` ended SIGNOFF PASS with 28 checks passing and none open, the run with the release bars ended SIGNOFF PASS with 29, and `signoff/pending` is gone. Every own check passed on its final database.
-Release 1.0 was cut from run `route-k9-r6-skew` (commit 3b2c577) with two misses listed, both closed on `route-k9-r7`. The next release is to be cut from a run of `make signoff` from a clean checkout; that run, of commit 008505a, was under way when this page was written, and its logs had matched those of `route-k9-r7` line for line, figures included, through global routing and the two-mode pass.
+
+**Release 1.1** is commit 008505a. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of it with an empty `build/` (run `release-008505a`, `runs/release_008505a.rst`) rebuilt every stage and ended SIGNOFF PASS with every own check passing (its lock check had nothing to compare, since that checkout lay outside the folder of the locked copies). Its logs match those of `route-k9-r7` line for line, its final netlist is the same byte for byte, and its GDS is the same once the date stamps are left out (`scripts/gds_digest.py`), so the figures, views, reports and picture of `route-k9-r7` are those of the release. Later commits change documents and a comparison script only. Release 1.0 was cut from run `route-k9-r6-skew` (commit 3b2c577) with two misses listed, both closed in 1.1.
 
 Closed:
 
@@ -53,12 +54,12 @@ Closed:
 - the own checks on `route-k9-r7`: four-state reset simulation, scan shift through all 12 chains, clock insertion and port-register skew, SLVT ban and LVT share, and the routed floorplan rules,
 - `make views`, `make check-views` and `make reports` on the final database of `route-k9-r7` (excerpt in `runs/route_k9_r7_reports.rst`).
 - the release bars: `signoff run --release` on `route-k9-r7` ended SIGNOFF PASS with 29 checks passing, its figures within the record's tolerance.
+- the release run from a clean checkout of 008505a (`release-008505a`): SIGNOFF PASS and every own check, in 5 h 3 min including two stops and a 20-minute hold of detailed routing.
 
 Open:
 
-- the release run from a clean checkout: see Status above.
 - detailed routing needs 45.8 GB of the machine's 47 GB whatever its thread count (7 threads, 1 h 33 min on `route-k9-r7`), above the 40 GB aimed at. Nothing else can run beside it, and two whole sign-off runs side by side ran out of memory.
-- a clean `make signoff` takes about 5 hours (1.5 to global routing, 1.6 of detailed routing, 0.5 for the ECO and the final database, 0.5 of sign-off and own checks). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
+- a clean `make signoff` takes about 4 h 30 min without holds (run `release-008505a`: 1.7 h to global routing, 1.65 h of detailed routing, 0.6 h for the ECO and the final database, 0.5 h of sign-off and own checks). Every stage keeps its database, and `make signoff` resumes from the last stage whose inputs are unchanged, as long as `build/` is kept.
 - the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
 - the margins are thin: setup +9.9 ps at SS and hold +2.5 ps at FF.
