@@ -6,6 +6,7 @@ It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz an
 It holds eight SRAM macros and 150,911 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
 The figures here come from run ``route-k9-r7`` and from the whole sign-off run on its final database (flow inputs of commit 2744848), unless another run is named.
+Release 1.1 is commit 008505a. Its release run from a clean checkout, ``release-008505a``, rebuilt the same database: the same final netlist, the same GDS apart from date stamps, and the same sign-off figures.
 Run ``route-k9-r7`` took its placement from run ``route-k9-r6-skew`` (same inputs) and was rebuilt from the clock tree on, so the outline, pins, macros and register positions named below for ``route-k9-r6-skew`` are those of ``route-k9-r7`` too.
 The whole sign-off run with the figures recorded ended SIGNOFF PASS, and so did the run with the release bars. The open limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
