@@ -63,7 +63,7 @@ Open:
 - the cell count is about 122,000 after synthesis against the planned 50,000, at K = 9 (`runs/first_synthesis.rst`).
 - the normalizer lands in the north column, about 70 um from the inner corner where the plan puts it.
 - the margins are thin: setup +9.9 ps at SS and hold +2.5 ps at FF.
-- CI took 1,480 s (24.7 minutes) on a clean checkout of commit 1027e92, with the placed-database checks side by side, over the 20 minutes aimed at. Synthesis and placement to the legal database take about 23 of those minutes on 4 threads.
+- CI took 1,547 s (25.8 minutes) on a clean checkout of commit 8a1b786 with an empty HOME (1,480 s on 1027e92 before), with the placed-database checks side by side, over the 20 minutes aimed at. Synthesis and placement to the legal database take about 23 of those minutes on 4 threads.
 - the stitching's check that finished chains differ by at most one cell has not been seen to fire (`runs/scan_shift.rst`).
 
 ## Building and testing
