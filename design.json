@@ -13,6 +13,7 @@
     "rtl/mvf_track_store.sv",
     "rtl/mvf_exp.sv",
     "rtl/mvf_divider.sv",
+    "rtl/mvf_track_delay.sv",
     "rtl/mvf_lane.sv",
     "rtl/mvf_reciprocal.sv",
     "rtl/mvf_normalizer.sv",

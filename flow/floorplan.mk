@@ -3,12 +3,12 @@ FLOORPLAN_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # OUTLINE
 export FLOORPLAN_PLAN_DIR = $(OBJECTS_DIR)/floorplan
 export FLOORPLAN_NETLIST ?= $(RESULTS_DIR)/1_2_yosys.v
-# The outline is frozen: it is derived from this fixed standard-cell area
-# and no longer from each synthesis. 20,336 um2 is the synthesized 16,140 um2
-# of the RTL after its one change since the freeze, with 26% growth, and gives
-# the 319.14 x 212.76 um box of every run since route-k9-r6 (see the plan,
-# section Floorplan). An RTL change moves the outline only by changing this.
-export FLOORPLAN_CELL_AREA ?= 20336
+# The outline is derived from this fixed standard-cell area and not from each
+# synthesis. 18,390 um2 is the synthesized 14,595 um2 of the RTL with the
+# shared delay line, with 26% growth, and gives a box of 305.80 x 203.85 um
+# (see the plan, section Floorplan). An RTL change moves the outline only by
+# changing this.
+export FLOORPLAN_CELL_AREA ?= 18390
 export PRE_FLOORPLAN_TCL = $(FLOORPLAN_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_SCRIPTS)/notch.tcl
 

@@ -103,9 +103,18 @@ module mvf_fitter #(
   logic                 recip_valid;
   logic [16:0]          recip_y;
   logic [4:0]           recip_h;
+  logic [4:0]           line_shift;
+  logic                 line_accept;
+  logic signed [15:0]   line_z0;
+  logic [11:0]          line_pt;
+  logic                 line_first;
+  logic                 line_last;
+  logic                 line_final;
+  logic [7:0]           line_index;
+  logic                 line_reset;
   logic [K-1:0]         wt_valid;
-  logic [7:0]           wt_index [K];
   logic [K*8-1:0]       wt_bytes;
+  logic                 wt_final;
   logic [K*16-1:0]      z_pos_all;
   logic [K*24-1:0]      sum_w_all;
   logic [K*36-1:0]      sum_p_all;
@@ -308,9 +317,35 @@ module mvf_fitter #(
     .sum_p_all          (sum_p_all)
   );
 
+  // SHARED DELAY LINE
+  always_ff @(posedge clk_core) begin
+    line_reset <= ~core_reset_n;
+  end
+
+  mvf_track_delay u_track_delay (
+    .clk         (clk_core),
+    .rst         (line_reset),
+    .trk_first   (trk_first),
+    .trk_last    (trk_last),
+    .trk_final   (trk_final),
+    .trk_index   (trk_index),
+    .trk_z0      (trk_z0),
+    .trk_pt      (trk_pt),
+    .trk_shift   (trk_shift),
+    .trk_accept  (trk_accept),
+    .line_shift  (line_shift),
+    .line_accept (line_accept),
+    .line_z0     (line_z0),
+    .line_pt     (line_pt),
+    .line_first  (line_first),
+    .line_last   (line_last),
+    .line_final  (line_final),
+    .line_index  (line_index)
+  );
+
   // LANES
-  // Each lane and the normalizer take the core reset through a register of
-  // their own, so no reset net spans the lane array.
+  // Each lane, the delay line and the normalizer take the core reset through
+  // a register of their own, so no reset net spans the lane array.
   for (genvar lane = 0; lane < K; lane++) begin : g_lane
     logic lane_reset;
 
@@ -328,21 +363,19 @@ module mvf_fitter #(
       .seed_first  (seed_first),
       .seed_step   (seed_step),
       .trk_valid   (trk_valid),
-      .trk_first   (trk_first),
-      .trk_last    (trk_last),
-      .trk_final   (trk_final),
-      .trk_index   (trk_index),
       .trk_z0      (trk_z0),
-      .trk_pt      (trk_pt),
-      .trk_shift   (trk_shift),
-      .trk_accept  (trk_accept),
+      .line_shift  (line_shift),
+      .line_accept (line_accept),
+      .line_z0     (line_z0),
+      .line_pt     (line_pt),
+      .line_first  (line_first),
+      .line_last   (line_last),
       .g_valid     (g_valid[lane]),
       .g_out       (g_all[17*lane +: 17]),
       .recip_valid (recip_valid),
       .recip_y     (recip_y),
       .recip_h     (recip_h),
       .wt_valid    (wt_valid[lane]),
-      .wt_index    (wt_index[lane]),
       .wt_byte     (wt_bytes[8*lane +: 8]),
       .z_pos       (z_pos_all[16*lane +: 16]),
       .sum_w       (sum_w_all[24*lane +: 24]),
@@ -369,16 +402,18 @@ module mvf_fitter #(
   );
 
   // WEIGHT STORE
-  // Every lane sees the same track in the same cycle, so lane 0's valid and
-  // index stand for all of them.
+  // Every lane sees the same track in the same cycle, so lane 0's valid
+  // stands for all of them. Only the sixth pass's weights are stored.
+  assign wt_final = wt_valid[0] & line_final;
+
   mvf_weight_store #(
     .NUM_VERTICES (K)
   ) u_weight_store (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
-    .wt_valid     (wt_valid[0]),
-    .wt_index     (wt_index[0]),
+    .wt_valid     (wt_final),
+    .wt_index     (line_index),
     .wt_bytes     (wt_bytes),
     .write_free   (write_free),
     .record_write (record_write),

@@ -15,14 +15,15 @@ module mvf_lane
 
   // TRACK BUS
   input  logic               trk_valid,
-  input  logic               trk_first,
-  input  logic               trk_last,
-  input  logic               trk_final,
-  input  logic [7:0]         trk_index,
   input  logic signed [15:0] trk_z0,
-  input  logic [11:0]        trk_pt,
-  input  logic [4:0]         trk_shift,
-  input  logic               trk_accept,
+
+  // SHARED DELAY LINE
+  input  logic [4:0]         line_shift,
+  input  logic               line_accept,
+  input  logic signed [15:0] line_z0,
+  input  logic [11:0]        line_pt,
+  input  logic               line_first,
+  input  logic               line_last,
 
   // NORMALIZER
   output logic               g_valid,
@@ -31,9 +32,8 @@ module mvf_lane
   input  logic [16:0]        recip_y,
   input  logic [4:0]         recip_h,
 
-  // FINAL WEIGHTS
+  // STORED WEIGHT
   output logic               wt_valid,
-  output logic [7:0]         wt_index,
   output logic [7:0]         wt_byte,
 
   // VERTEX STATE
@@ -43,32 +43,21 @@ module mvf_lane
 );
 
   // Stage n holds the track that was on the track bus n cycles earlier.
-  localparam int SHIFT_STAGE = 4;
   localparam int RECIP_STAGE = LANE_G_LATENCY + NORM_LATENCY + 1;
-  localparam int WEIGHT_STAGE = RECIP_STAGE + 3;
-  localparam int PRODUCT_STAGE = WEIGHT_STAGE + 1;
-  localparam int COMBINE_STAGE = PRODUCT_STAGE + 1;
+  localparam int WEIGHT_STAGE = LANE_WEIGHT_STAGE;
 
   logic               in_valid;
-  logic               in_first;
-  logic               in_last;
-  logic               in_final;
-  logic [7:0]         in_index;
   logic signed [15:0] in_z0;
-  logic [11:0]        in_pt;
-  logic [4:0]         in_shift;
-  logic               in_accept;
 
   logic [LANE_G_LATENCY:2]   valid_pipe;
-  logic [COMBINE_STAGE:2]    first_pipe;
-  logic [COMBINE_STAGE:2]    last_pipe;
-  logic [WEIGHT_STAGE:2]     final_pipe;
-  logic [7:0]                index_pipe [2:WEIGHT_STAGE];
-  logic signed [15:0]        z0_pipe [2:WEIGHT_STAGE];
-  logic [11:0]               pt_pipe [2:WEIGHT_STAGE];
-  logic [4:0]                shift_pipe [2:SHIFT_STAGE];
-  logic [SHIFT_STAGE:2]      accept_pipe;
   logic [16:0]               g_pipe [LANE_G_LATENCY+1:RECIP_STAGE];
+
+  logic [4:0]         argument_shift;          // stage LANE_SHIFT_STAGE
+  logic               argument_accept;
+  logic signed [15:0] product_z0;              // stage WEIGHT_STAGE
+  logic [11:0]        product_pt;
+  logic               combine_first;           // stage LANE_COMBINE_STAGE
+  logic               combine_last;
 
   logic signed [16:0] dz_forward;
   logic signed [16:0] dz_backward;
@@ -138,58 +127,42 @@ module mvf_lane
   (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-      in_first <= 1'b0;
-      in_last <= 1'b0;
-      in_final <= 1'b0;
     end else begin
       in_valid <= trk_valid;
-      in_first <= trk_first;
-      in_last <= trk_last;
-      in_final <= trk_final;
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    in_index <= trk_index;
     in_z0 <= trk_z0;
-    in_pt <= trk_pt;
-    in_shift <= trk_shift;
-    in_accept <= trk_accept;
   end
 
-  // TRACK DELAY
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_pipe <= '0;
-      first_pipe <= '0;
-      last_pipe <= '0;
-      final_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[LANE_G_LATENCY-1:2], in_valid};
-      first_pipe <= {first_pipe[COMBINE_STAGE-1:2], in_first};
-      last_pipe <= {last_pipe[COMBINE_STAGE-1:2], in_last};
-      final_pipe <= {final_pipe[WEIGHT_STAGE-1:2], in_final};
     end
   end
 
-  always_ff @(posedge clk) begin
-    index_pipe[2] <= in_index;
-    z0_pipe[2] <= in_z0;
-    pt_pipe[2] <= in_pt;
-    for (int n = 3; n <= WEIGHT_STAGE; n++) begin
-      index_pipe[n] <= index_pipe[n-1];
-      z0_pipe[n] <= z0_pipe[n-1];
-      pt_pipe[n] <= pt_pipe[n-1];
+  // LANDING REGISTERS
+  // Each field of the shared delay line lands here one cycle before the stage
+  // that reads it. Kept per lane like the input register, so that the hop across
+  // the die ends in a register and never in a multiplier.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      combine_first <= 1'b0;
+      combine_last <= 1'b0;
+    end else begin
+      combine_first <= line_first;
+      combine_last <= line_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    shift_pipe[2] <= in_shift;
-    accept_pipe[2] <= in_accept;
-    for (int n = 3; n <= SHIFT_STAGE; n++) begin
-      shift_pipe[n] <= shift_pipe[n-1];
-      accept_pipe[n] <= accept_pipe[n-1];
-    end
+  (* keep *) always_ff @(posedge clk) begin
+    argument_shift <= line_shift;
+    argument_accept <= line_accept;
+    product_z0 <= line_z0;
+    product_pt <= line_pt;
   end
 
   // DISTANCE
@@ -214,10 +187,10 @@ module mvf_lane
 
   // ARGUMENT
   // A cut track takes the largest argument, where the exponential table is 0.
-  assign square_shifted = square >> shift_pipe[SHIFT_STAGE];
+  assign square_shifted = square >> argument_shift;
 
   always_ff @(posedge clk) begin
-    if (!accept_pipe[SHIFT_STAGE] || square_shifted[31:12] != 20'd0) begin
+    if (!argument_accept || square_shifted[31:12] != 20'd0) begin
       argument <= 12'd4095;
     end else begin
       argument <= square_shifted[11:0];
@@ -299,16 +272,16 @@ module mvf_lane
   // STORED WEIGHT
   assign weight_rounded = {1'b0, weight} + 18'd128;
 
+  // wt_valid marks every weight. The weight store takes it with the final flag of the shared line.
   always_ff @(posedge clk) begin
     if (rst) begin
       wt_valid <= 1'b0;
     end else begin
-      wt_valid <= weight_valid_pipe[WEIGHT_STAGE] && final_pipe[WEIGHT_STAGE];
+      wt_valid <= weight_valid_pipe[WEIGHT_STAGE];
     end
   end
 
   always_ff @(posedge clk) begin
-    wt_index <= index_pipe[WEIGHT_STAGE];
     wt_byte <= (weight_rounded[17:16] != 2'd0) ? 8'd255 : weight_rounded[15:8];
   end
 
@@ -330,14 +303,14 @@ module mvf_lane
   end
 
   always_ff @(posedge clk) begin
-    z_part_0 <= z0_pipe[WEIGHT_STAGE] * weight_slice_0;
-    z_part_1 <= z0_pipe[WEIGHT_STAGE] * weight_slice_1;
-    z_part_2 <= z0_pipe[WEIGHT_STAGE] * weight_slice_2;
-    z_part_3 <= z0_pipe[WEIGHT_STAGE] * weight_slice_3;
-    pt_part_0 <= pt_pipe[WEIGHT_STAGE] * weight[3:0];
-    pt_part_1 <= pt_pipe[WEIGHT_STAGE] * weight[7:4];
-    pt_part_2 <= pt_pipe[WEIGHT_STAGE] * weight[11:8];
-    pt_part_3 <= pt_pipe[WEIGHT_STAGE] * weight[16:12];
+    z_part_0 <= product_z0 * weight_slice_0;
+    z_part_1 <= product_z0 * weight_slice_1;
+    z_part_2 <= product_z0 * weight_slice_2;
+    z_part_3 <= product_z0 * weight_slice_3;
+    pt_part_0 <= product_pt * weight[3:0];
+    pt_part_1 <= product_pt * weight[7:4];
+    pt_part_2 <= product_pt * weight[11:8];
+    pt_part_3 <= product_pt * weight[16:12];
     weight_q <= weight;
   end
 
@@ -375,7 +348,7 @@ module mvf_lane
       sum_w <= 24'd0;
       sum_z <= 40'sd0;
       sum_p <= 36'd0;
-    end else if (first_pipe[COMBINE_STAGE]) begin
+    end else if (combine_first) begin
       sum_w <= 24'(weight_combined);
       sum_z <= 40'(z_product);
       sum_p <= 36'(pt_product);
@@ -391,7 +364,7 @@ module mvf_lane
     if (rst) begin
       divide_start <= 1'b0;
     end else begin
-      divide_start <= combine_valid && last_pipe[COMBINE_STAGE];
+      divide_start <= combine_valid && combine_last;
     end
   end
 

@@ -13,9 +13,14 @@ package mvf_pkg;
   // Each latency counts cycles from the cycle in which a track is on the track bus.
   localparam int LANE_G_LATENCY = 7;                              // g_valid and g_out
   localparam int NORM_LATENCY = 9;                                // g_valid to recip_valid
-  localparam int LANE_WT_LATENCY = LANE_G_LATENCY + NORM_LATENCY + 5;   // wt_valid, wt_index and wt_byte
+  localparam int LANE_WT_LATENCY = LANE_G_LATENCY + NORM_LATENCY + 5;   // wt_valid, wt_byte, and the index and final flag beside them
   localparam int LANE_SUM_LATENCY = LANE_WT_LATENCY + 2;          // first cycle whose sums include the track
   localparam int DIV_LATENCY = 18;                                // sums final to new z_pos
+
+  // Lane stages that read the track's attributes from the shared delay line.
+  localparam int LANE_SHIFT_STAGE = 4;                            // shift and cut result, for the argument
+  localparam int LANE_WEIGHT_STAGE = LANE_WT_LATENCY - 1;         // z0 and pT, for the products
+  localparam int LANE_COMBINE_STAGE = LANE_WT_LATENCY + 1;        // first and last flags, for the sums
 
   // Smallest distance from trk_last of a pass to trk_first of the next pass.
   localparam int LANE_PASS_GAP = LANE_SUM_LATENCY + DIV_LATENCY - 1;
