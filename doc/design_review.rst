@@ -95,3 +95,44 @@ The last column names the testbench run or flow run that covers the case.
      - medium
      - A packet that finds the queue full while an event is open drops that event, and its status words return to the queue.
      - bench run ``test=config``
+
+Area and power recovery
+-----------------------
+
+The change to one shared delay line for the track's attributes was reviewed in the same way, by a reader who had the requirements, the plan as built, the lane, sequencer, normalizer and weight store RTL, and the plan of the change.
+Each finding was checked against the synthesized netlist of release 1.1 or against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The saving was counted as 760 copied flip-flops in each of nine lanes. Only lane 0 keeps its index and final flags (171), because flat synthesis removes those of the other lanes, so lanes 1 to 8 hold 589 copies each and the net saving with a landing register in every lane is about 4,400, not 6,800.
+     - medium
+     - The goal is at least 4,000 fewer flip-flops, from the measured per-lane counts.
+     - area breakdown record, synthesis of the changed RTL
+   * - A2
+     - A stage added in the fit loop for the 40-bit ``sum_z`` accumulation, or any use of the eight spare turnaround cycles, gives T = 41 and 1,398 fit cycles, and every full-event run fails on the trailer.
+     - high
+     - T = 40 and C = 45 are frozen, and the accumulation is closed by the structure of its adder.
+     - every bench run with a full event
+   * - A3
+     - Delivering every field at the weight stage brings ``first`` while the sums' clock gate is shut, so pass p+1 adds onto pass p. With one or two tracks no division runs, and in the sixth pass the weights land one row up, so track 191 writes row 192, the first record row.
+     - high
+     - Each field reaches the stage that reads it in release 1.1, and the pipeline table of the plan gives the stage of each field.
+     - bench runs ``test=overflow``, ``test=formats`` and ``test=workload``
+   * - A4
+     - One copy of z0 and pT for each arm drives the partial products of lanes 4 to 8 across about 190 um, in front of paths that closed at +9.9 ps only with a late capture clock.
+     - high
+     - Every lane lands each field in a register of its own, kept through synthesis and fed from the shared line one stage earlier, so the broadcast is a register-to-register hop.
+     - timing after global routing, worst path through the hop
+   * - A5
+     - The new line's flags draw new mutants, and with the testbench locked a survivor could not get a better test, while the lane proof assumes the line's alignment.
+     - medium
+     - The testbench reads its cases by name, so a new test is a new case file and a new run. The lane proofs include the shared line.
+     - mutant check on the changed RTL, ``make formal``

@@ -160,6 +160,20 @@ cycle      stage
 41         new position seen by the distance stage
 =========  ===================================================================
 
+The track's attributes other than z0 at the distance stage are carried once, by a delay line shared by all lanes (``mvf_track_delay``), and not in every lane.
+Each field leaves the line one cycle before the lane stage that reads it and lands in a register of its own in every lane, kept through synthesis, so that the hop across the L ends in a register and never in a multiplier or an adder.
+The weight store takes the index and the final flag from the line itself, beside the stored weights of lane 0's cycle.
+
+===========================  ===========  ==================  ===================================
+field                        read in      line output stage   lane register
+===========================  ===========  ==================  ===================================
+z0, for dz                   cycle 1      (track bus)         ``in_z0``, as before
+shift s and cut result       cycle 4      3                   ``argument_shift``, ``argument_accept``
+z0 and pT, for the products  cycle 20     19                  ``product_z0``, ``product_pt``
+first and last of a pass     cycle 22     21                  ``combine_first``, ``combine_last``
+index and final flag         cycle 21     21                  none, read by the weight store
+===========================  ===========  ==================  ===================================
+
 The next pass's first track may be on the bus 40 cycles after the last track of the pass before it, so T = 40 from read to read.
 The tail is C = 4 + 41 = 45.
 Each product that fills a stage is formed from four-bit slices of one operand, so that every partial product fits one cycle at SS without a stage of its own (the record of run ``place-k9-split`` gives the figures).
@@ -179,6 +193,7 @@ unit                   contents
 ``mvf_config``         shadow registers, the 16-entry status queue and its ownership counts
 ``mvf_track_store``    buffers T0 and T1 (``fakeram7_256x34``), each with its settings snapshot and N
 ``mvf_sequencer``      fit start, copy of the settings and N, six passes, cuts and shift, counters, primary selection, event record
+``mvf_track_delay``    the track's shift, cut result, z0, pT, pass flags and index on their way to the lanes and the weight store
 ``mvf_lane``           distance, square, argument, ``mvf_exp``, weight, products, sums, ``mvf_divider``, position (K copies)
 ``mvf_normalizer``     gather of the K terms, adder tree with ``RHO``, ``mvf_reciprocal``, broadcast of y and h
 ``mvf_weight_store``   buffers A and B, each ceil(K/4) banks of ``fakeram7_256x32``, written by lanes 4b to 4b+3
@@ -292,11 +307,15 @@ Floorplan
 The outline is an L. Its bounding box is W by H with W = 1.5 H, and the northeast 0.6 W by 0.5 H (30% of the box) is cut out for the chip's timing receiver.
 The die is the box, and the notch has no rows, a hard placement blockage and routing obstructions on M1 to M9.
 ``flow/floorplan.py`` derives the outline from a standard-cell area, set from the synthesized cell area with 26% growth for scan, taps, the tree and repair, at 50% utilization over the L.
-The growth is the one measured from synthesis to routing in run ``route-k9-r4m``, where the standard cells with taps took 20,428 um2 for 16,231 um2 synthesized (50.2% of the L on a box of 319.1 x 212.8 um):
+The growth is the one measured from synthesis to routing, 20,428 um2 of standard cells with taps for 16,231 um2 synthesized in run ``route-k9-r4m`` and 20,376 um2 for 16,140 um2 in run ``route-k9-r7`` (both 1.26).
+Cell areas here are the LEF footprints that the placer uses, which are about 0.85 of the Liberty areas that synthesis reports.
+With the shared delay line the synthesized netlist holds 14,595 um2 of standard cells (113,060 cells and 8 macros):
 
-- cells 16,231 um2 x 1.26 = 20,452 um2, macros 2,857 um2,
-- L core (20,452 + 2,857) / 0.50 = 46,617 um2,
-- box 319.95 x 213.30 um, notch 192.0 x 106.7 um (0.6 W by 0.5 H).
+- cells 14,595 um2 x 1.26 = 18,390 um2, macros 2,857 um2,
+- L core (18,390 + 2,857) / 0.50 = 42,494 um2, which on the grids gives 42,564 um2 (49.9%),
+- box 305.802 x 203.850 um (62,338 um2), core 303.642 x 201.690 um in 747 rows, notch from (122.310, 102.060) to the box's northeast corner, 183.5 x 101.8 um (30.0% of the box).
+
+The macros fit the smaller box without any change of their arrangement. The three weight pairs take x 1.08 to 102.82 um and y 2.16 to 44.16 um along the south edge, and the track store's pair stands at x 18.25 um from y 88.56 to 172.68 um, below the box's top edge at 203.85 um, in the west column, which is 122.3 um wide.
 
 RTL freeze
 ~~~~~~~~~~
@@ -305,8 +324,8 @@ The RTL is frozen as of commit 3a525c3, its last change. The freeze was declared
 The outline above was frozen with the RTL. Any later RTL change needs a reason from a report, a review or a failing test, and it moves the outline only if the measured routed area leaves 50% over the L by more than one point.
 
 Until run ``route-k9-r7`` the script derived the outline from each synthesis, so the one RTL change since the freeze (below) moved it without a decision: the synthesized area fell from 16,231 to 16,140 um2 (0.6%), and from run ``route-k9-r6`` on the box is 319.14 x 212.76 um (67,900 um2), with the notch from (127.656, 106.38) to the box's northeast corner.
-That box is the one that release 1.0 and the integration notes give, it is within the die-area limit of 68,250 um2, and it keeps 50.0% over the L, so it is now the frozen outline.
-``flow/floorplan.mk`` holds it with a fixed standard-cell area of 20,336 um2 (16,140 um2 x 1.26), and the script no longer reads the synthesized area. An RTL change moves the outline only by changing that setting.
+That box is the outline of releases 1.0 and 1.1, within the die-area limit of 68,250 um2 at 50.0% over the L.
+``flow/floorplan.mk`` then held it with a fixed standard-cell area of 20,336 um2 (16,140 um2 x 1.26), and the script no longer reads the synthesized area. An RTL change moves the outline only by changing that setting, as the area recovery below does once.
 
 One change has been made since the freeze, for the sign-off command's register comparison on run ``route-k9-r5``, which matched 19,633 of 19,636 registers:
 
@@ -314,6 +333,14 @@ One change has been made since the freeze, for the sign-off command's register c
 - The record row was an eight-bit register loaded with 192 plus the record step. Synthesis removed its upper bits, which are constant after one cycle, so the weight macros' address bits 7:6 had no register behind them. Only the four-bit step is now registered, and the row is formed from it and the constant upper bits.
 
 Neither change alters any port or cycle. The testbench, coverage and mutant runs pass on the changed RTL with the same figures (1,441 event cycles, turnaround 40, 99.8% of lines and 98.2% of branches, 28 of 30 and 18 of 20 mutants killed).
+
+Area and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 carried the track's z0, pT, pass flags, shift and cut result down every lane, the same values in all nine, which made about 4,700 of its 19,038 flip-flops copies (the area breakdown record gives the counts).
+The RTL now carries them once, in ``mvf_track_delay``, with a landing register in every lane (see the pipeline section), and the design review's findings A1 to A5 cover the change.
+No port or cycle changes, T and C stay at 40 and 45, and the locked testbench passes all its runs unchanged.
+Synthesis gives 14,430 flip-flops against 19,038 and 113,068 cells against 121,986 (both with the eight macros), so the fixed standard-cell area moves once, from 20,336 to 18,390 um2, and the box from 319.14 x 212.76 um to 305.80 x 203.85 um.
 
 Utilization is measured over the L by ``scripts/check_floorplan.py``. The sign-off command divides by the box, which gives about 0.7 of our figure, and both are reported.
 
