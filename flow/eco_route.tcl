@@ -418,9 +418,11 @@ proc mvf_eco_route {changed_nets threads} {
       # A router that stops on a crash can hang in its signal handler (run
       # route-k9-r7), so a session that runs past 10 minutes, many times a
       # window's usual time, is stopped and fails the stage.
+      set started [clock milliseconds]
       if {[catch {exec timeout -k 30 600 $openroad -no_init -no_splash -exit -threads $threads $result.tcl >& $result.log}]} {
         utl::error FLW 927 "eco route: the routing session failed or timed out, see $result.log"
       }
+      utl::info FLW 934 [format "eco route: window %d session took %.1f s" $count [expr {([clock milliseconds] - $started) / 1000.0}]]
       set in [open $result.txt]
       set violations [string trim [read $in]]
       close $in
