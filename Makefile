@@ -60,7 +60,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan gplace dplace place cts grt route eco final signoff early own-checks check-vt-final check-floorplan-routed \
-	clock-report scan-shift formal power-sources views check-views reports ci ci-function ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
+	clock-report scan-shift formal power-sources views check-views reports stage-times ci ci-function ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
 # LIBRARY SET-UP
@@ -329,6 +329,10 @@ scan-shift: $(STAMPS)/final.done
 
 reset-xsim:
 	sh scripts/reset_xsim.sh
+
+# Run time and peak memory of every flow step, from the step logs.
+stage-times:
+	$(PYTHON_EXE) scripts/stage_times.py $(WORK)/logs/asap7/mvf_fitter/base
 
 # The proofs that the four surviving mutants cannot be seen at the ports.
 # The lane proof takes about six minutes, so they run outside CI.
