@@ -77,48 +77,58 @@ Product valid at reset (20)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant holds ``product_valid`` at 1 through a core reset, so in the first cycle after it the sums take one extra term from the product registers.
-The reset has cleared every last flag, so no division starts from these sums.
+The reset has cleared every last flag, on the shared delay line and in the lane, so no division starts from these sums.
 The sequencer starts every fit with a seed load, whose ``seed_apply`` clears the sums, and it reads them only later, in its select and record states.
 
 Lane miter
 ~~~~~~~~~~
 
 ``tests/formal/lane.sby`` checks the two lane cases.
-A design lane and a mutant lane share the track bus, the reset and the seed inputs.
+The miter contains one shared delay line (``mvf_track_delay``) fed from the track bus, and a design lane and a mutant lane fed from the line and the bus, wired as in ``mvf_fitter``.
+The line and both lanes share one reset, and both lanes take the same seed inputs.
+In the fitter the line and each lane have a reset register of their own on the core reset, and all of them leave reset in the same cycle.
+Because the line is part of the miter, the proof includes the stage at which each field reaches the lane, and does not assume it.
 The harness stands in for the sequencer and the normalizer with these assumptions:
 
 - ``trk_first``, ``trk_last`` and ``trk_final`` come only with ``trk_valid``,
 - a track comes only after a seed load since the last reset, and at least 40 cycles after the previous ``trk_last``,
 - ``recip_valid`` follows ``g_valid`` by 9 cycles, and 1/Z is the same for both lanes in valid slots and free in idle ones.
 
-It asserts what the fitter reads from a lane:
+It asserts what the fitter reads from the lanes and the line:
 
-- ``g_valid`` and ``wt_valid`` in every cycle,
-- ``g`` with ``g_valid``, and the index and byte with ``wt_valid``,
+- ``g_valid`` and the weight store's write enable (``wt_valid`` and the line's final flag) in every cycle,
+- ``g`` with ``g_valid``, and the byte with that write enable (the stored index comes from the line, so it is common to both lanes),
 - the sums once a seed has been applied,
 - ``z_pos`` once a seed has been applied and from 41 cycles after ``trk_last``.
 
-Lemmas on the pass timing and on the data of valid slots, written with hierarchical names into both lanes, make the property inductive at depth 3.
+Lemmas on the pass timing and on the data of valid slots, written with hierarchical names into the line and both lanes, make the property inductive at depth 3.
+The timing lemmas follow the last flag through the line's ``last_pipe`` in stages 1 to 21 and the lane's ``combine_last`` in stage 22, and tie the division that it starts to the cycles since ``trk_last``.
 The ``idle_recip`` task runs the design lane against itself with the same free 1/Z in idle slots, which covers the other eight lanes under mutant 98.
 The cover tasks reach a division in which the two positions differ, a next pass at exactly 40 cycles, and differing sums after a reset, so the assumptions do not hide the mutants.
 
-Both lanes start from zeros.
+To see the miter fail, we ran it once on a copy in which the mutant lane takes ``line_z0`` one register late.
+The ``idle_recip`` task then ends UNKNOWN, with its induction step failing on the lemma for the position and pT products.
+BMC of the same copy from the start state fails that lemma at step 23.
+
+The line and both lanes start from zeros.
 ``formalff -declockgate`` turns the clock gates into register enables, with ``tests/formal/icg_model.v`` standing in for the kit's ICGx1, whose model Yosys cannot read.
 
-======================  ===================  ==========================
-task                    mutant               result
-======================  ===================  ==========================
-exp_product survivor    bit 2 stuck at 0     pass, induction at depth 3
-exp_product neighbour   bit 5 stuck at 0     fails, as expected
-divider_step survivor   bit 4 stuck at 1     pass, PDR
-divider_step neighbour  bit 3 stuck at 1     fails, as expected
-lane divider_done       survivor 98          pass, induction at depth 3
-lane product_reset      survivor 20          pass, induction at depth 3
-lane idle_recip         none                 pass, induction at depth 3
-lane covers             survivors 98 and 20  all three reached by BMC
-======================  ===================  ==========================
+==========================  ==========================  ====================================
+task                        mutant                      result
+==========================  ==========================  ====================================
+exp_product survivor        bit 2 stuck at 0            pass, induction at depth 3
+exp_product neighbour       bit 5 stuck at 0            fails, as expected
+divider_step survivor       bit 4 stuck at 1            pass, PDR
+divider_step neighbour      bit 3 stuck at 1            fails, as expected
+lane divider_done           survivor 98                 pass, induction at depth 3
+lane product_reset          survivor 20                 pass, induction at depth 3
+lane idle_recip             none                        pass, induction at depth 3
+lane covers                 survivors 98 and 20         all three reached by BMC at depth 48
+lane idle_recip, on a copy  ``line_z0`` one stage late  fails, as expected
+==========================  ==========================  ====================================
 
 Each file is run from the project root, for example ``sby -f -j 3 --prefix build/formal/lane tests/formal/lane.sby``.
-The first two take seconds and ``lane.sby`` takes about 5 minutes on three processes, its longest task being ``product_reset``.
-They are not part of make or CI.
-The step from the lane to the fitter rests on the timing argued above and on the pipeline table of the plan, and it is not checked formally.
+The first two take seconds and ``lane.sby`` takes under 5 minutes on three processes, its longest task being ``divider_done``.
+``make formal`` runs all three, and CI does not run them.
+The miter holds one lane of each kind and stands in for the sequencer and the normalizer.
+The step from there to the fitter of nine lanes rests on the timing argued above and on the pipeline table of the plan, and it is not checked formally.

@@ -25,13 +25,23 @@ module lane_miter #(
   localparam int NORM_LATENCY = mvf_pkg::NORM_LATENCY;
   localparam int PASS_GAP = mvf_pkg::LANE_PASS_GAP;
   localparam int FINAL_DONE = mvf_pkg::LANE_FINAL_DONE;
+  localparam int COMBINE_STAGE = mvf_pkg::LANE_COMBINE_STAGE;
   localparam int START_STAGE = mvf_pkg::LANE_SUM_LATENCY;
   localparam logic [6:0] FAR = 7'd127;
+
+  logic [4:0]         line_shift;
+  logic               line_accept;
+  logic signed [15:0] line_z0;
+  logic [11:0]        line_pt;
+  logic               line_first;
+  logic               line_last;
+  logic               line_final;
+  logic [7:0]         line_index;
 
   logic               g_valid_design, g_valid_mutant;
   logic [16:0]        g_design, g_mutant;
   logic               wt_valid_design, wt_valid_mutant;
-  logic [7:0]         wt_index_design, wt_index_mutant;
+  logic               wt_final_design, wt_final_mutant;
   logic [7:0]         wt_byte_design, wt_byte_mutant;
   logic signed [15:0] z_design, z_mutant;
   logic [23:0]        sum_w_design, sum_w_mutant;
@@ -83,57 +93,73 @@ module lane_miter #(
     if (trk_valid) assume (seed_seen && since_last >= 7'(PASS_GAP));
   end
 
+  // SHARED DELAY LINE
+  mvf_track_delay u_line (
+    .clk (clk), .rst (rst),
+    .trk_first (trk_first), .trk_last (trk_last), .trk_final (trk_final), .trk_index (trk_index),
+    .trk_z0 (trk_z0), .trk_pt (trk_pt), .trk_shift (trk_shift), .trk_accept (trk_accept),
+    .line_shift (line_shift), .line_accept (line_accept), .line_z0 (line_z0), .line_pt (line_pt),
+    .line_first (line_first), .line_last (line_last), .line_final (line_final), .line_index (line_index)
+  );
+
   // LANES
   mvf_lane #(.INDEX (INDEX)) u_design (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .seed_load (seed_load), .seed_first (seed_first), .seed_step (seed_step),
-    .trk_valid (trk_valid), .trk_first (trk_first), .trk_last (trk_last), .trk_final (trk_final),
-    .trk_index (trk_index), .trk_z0 (trk_z0), .trk_pt (trk_pt), .trk_shift (trk_shift), .trk_accept (trk_accept),
+    .trk_valid (trk_valid), .trk_z0 (trk_z0),
+    .line_shift (line_shift), .line_accept (line_accept), .line_z0 (line_z0), .line_pt (line_pt),
+    .line_first (line_first), .line_last (line_last),
     .g_valid (g_valid_design), .g_out (g_design),
     .recip_valid (recip_valid), .recip_y (recip_y_design), .recip_h (recip_h_design),
-    .wt_valid (wt_valid_design), .wt_index (wt_index_design), .wt_byte (wt_byte_design),
+    .wt_valid (wt_valid_design), .wt_byte (wt_byte_design),
     .z_pos (z_design), .sum_w (sum_w_design), .sum_p (sum_p_design)
   );
 
   mvf_lane #(.INDEX (INDEX)) u_mutant (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .seed_load (seed_load), .seed_first (seed_first), .seed_step (seed_step),
-    .trk_valid (trk_valid), .trk_first (trk_first), .trk_last (trk_last), .trk_final (trk_final),
-    .trk_index (trk_index), .trk_z0 (trk_z0), .trk_pt (trk_pt), .trk_shift (trk_shift), .trk_accept (trk_accept),
+    .trk_valid (trk_valid), .trk_z0 (trk_z0),
+    .line_shift (line_shift), .line_accept (line_accept), .line_z0 (line_z0), .line_pt (line_pt),
+    .line_first (line_first), .line_last (line_last),
     .g_valid (g_valid_mutant), .g_out (g_mutant),
     .recip_valid (recip_valid), .recip_y (recip_y_mutant), .recip_h (recip_h_mutant),
-    .wt_valid (wt_valid_mutant), .wt_index (wt_index_mutant), .wt_byte (wt_byte_mutant),
+    .wt_valid (wt_valid_mutant), .wt_byte (wt_byte_mutant),
     .z_pos (z_mutant), .sum_w (sum_w_mutant), .sum_p (sum_p_mutant)
   );
 
   // WHAT THE FITTER READS
   // The normalizer takes g in valid slots, the weight store takes bytes with
-  // wt_valid, and the sequencer reads the sums and positions in its select and
-  // record states, which come after a seed and at least LANE_FINAL_DONE cycles
-  // after the last track.
+  // wt_valid and the line's final flag, and the sequencer reads the sums and
+  // positions in its select and record states, which come after a seed and at
+  // least LANE_FINAL_DONE cycles after the last track. The stored index comes
+  // from the line, so both lanes share it.
+  assign wt_final_design = wt_valid_design & line_final;
+  assign wt_final_mutant = wt_valid_mutant & line_final;
+
   always_comb begin
     assert (g_valid_design == g_valid_mutant);
-    assert (wt_valid_design == wt_valid_mutant);
+    assert (wt_final_design == wt_final_mutant);
     if (g_valid_design) assert (g_design == g_mutant);
-    if (wt_valid_design) assert (wt_index_design == wt_index_mutant && wt_byte_design == wt_byte_mutant);
+    if (wt_final_design) assert (wt_byte_design == wt_byte_mutant);
     if (sums_seeded) assert (sum_w_design == sum_w_mutant && sum_p_design == sum_p_mutant);
     if (sums_seeded && since_last >= 7'(FINAL_DONE)) assert (z_design == z_mutant);
   end
 
   // PASS TIMING
   // Lemmas from here on make the proof inductive at a small depth. The last
-  // flag, the division that it starts and the tracks in flight are tied to since_last.
+  // flag on the line and in the lane, the division that it starts and the
+  // tracks in flight are tied to since_last.
   always_comb begin
     if (sums_seeded) assert (seed_seen);
     if (u_design.in_valid) assert (sums_seeded && (since_last == 7'd1 || since_last > 7'(PASS_GAP)));
-    if (u_design.in_last) assert (since_last == 7'd1);
-    for (int n = 2; n < START_STAGE; n++) begin
-      if (u_design.last_pipe[n]) assert (since_last == 7'(n));
+    for (int n = 1; n < COMBINE_STAGE; n++) begin
+      if (u_line.last_pipe[n]) assert (since_last == 7'(n));
     end
+    if (u_design.combine_last) assert (since_last == 7'(COMBINE_STAGE));
     if (u_design.divide_start) assert (since_last == 7'(START_STAGE));
     if (u_design.u_divider.busy) assert (u_design.u_divider.step <= 5'd16
                                          && since_last == 7'(START_STAGE + 1) + 7'(u_design.u_divider.step));
-    if (u_design.in_last || u_design.last_pipe != '0 || u_design.divide_start || u_design.u_divider.busy)
+    if (u_line.last_pipe != '0 || u_design.combine_last || u_design.divide_start || u_design.u_divider.busy)
       assert (sums_seeded);
     if (seed_seen && !sums_seeded) assert (u_design.seed_apply);
   end
@@ -201,7 +227,8 @@ module lane_miter #(
     always_comb begin
       if (u_design.product_valid != u_mutant.product_valid) assert (reset_1);
       if (u_design.combine_valid != u_mutant.combine_valid) assert (reset_2 && !reset_1);
-      if (reset_2) assert (u_design.last_pipe == '0 && u_design.first_pipe == '0);
+      if (reset_2) assert (u_line.last_pipe == '0 && u_line.first_pipe == '0
+                           && !u_design.combine_last && !u_design.combine_first);
       assert (u_design.divide_start == u_mutant.divide_start);
       if (!sums_equal) assert (!sums_seeded);
       assert (divider_equal);
