@@ -226,7 +226,8 @@ The first synthesis at K = 12 gave 156,546 cells and 22,668 flip-flops, three ti
 Each lane carries about 1,700 flip-flops, mostly the track's z0, pT and index on their way to the weight stage and g waiting for 1/Z, and its five multipliers and three accumulators.
 The specification allows K from 9 to 12 with eight macros, and we take K = 9, the value nearest the plan.
 The planned size is therefore about 123,000 cells after synthesis (run ``place-k9-split``), within the ceiling of 100,000 cells times 1.5 that synthesis may reach.
-A delay line shared by all lanes for z0, pT and the index, sent to the lanes a second time at the weight stage, would save about 5,000 flip-flops and is the main saving left.
+With the delay line that all lanes share (``mvf_track_delay``), synthesis gives 113,060 standard cells and 14,430 flip-flops, against 121,978 and 19,038 before (the area breakdown record gives both by unit).
+Each lane now holds about 990 flip-flops, of which g waiting for 1/Z is the largest group (153), and its multipliers and accumulators are most of its logic.
 
 Clocks and resets
 -----------------
@@ -272,6 +273,14 @@ Every repair in that pass is timed in all four scenes, so no buffer is accepted 
 - Scan hops. A hop is the short wire from one flop's QN to the next flop's SI, and the global-route estimate gives it more delay than extraction. In run ``route-k9-r5`` these hops held at least +5 ps at global routing and missed by up to 6.7 ps at FF after extraction, so the estimate was at least 11.7 ps optimistic on them. Every SI pin under 15 ps of hold slack gets a BUFx2 in front of it. The margin is kept to the hops because a 20 ps margin on every endpoint made 4,194 endpoints for the stage's repair at about 30 a minute (run ``route-k9-r4``).
 - Hold and removal in both modes. The flow's stage repairs hold under the mission constraints only, where ``scan_in`` has no hold check and the reset synchronizers are not bypassed. In run ``route-k9-r5`` sign-off found -57 ps in the shift mode (``scan_in`` into SI pins, ``rx_data`` at FF) and -10 ps of removal on ``rst_core_n``. Removal counts as a hold endpoint for the repair.
 - Slew behind the hold buffers. The stage repairs slew before its hold buffers, and a hold buffer can then drive the old load wire alone. Slew and capacitance are repaired again with 10% in hand, and hold once more behind that.
+
+The kit's fast SIMPLE RVT Liberty file holds a newer characterization (library ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``) than the slow and typical files and every LVT file.
+It adds an unconditional non-unate arc from each input of XOR2, XNOR2 and HAxp5 beside the conditional arcs that all files share, 14 arcs in all.
+In a session with both corners the slow cells are linked, so the timing graph holds only their arcs, and OpenROAD reports the added arcs with STA-1111 (84 lines in the two-mode pass, 28 for each fast scene and 28 at link).
+We checked on a small netlist of these cells that the fast scene then times the shared arcs from the FF tables (every delay lookup matched the FF file, none the SS file) and does not time the added arcs at all.
+Hold repair at FF through these cells therefore works from the FF tables, but without the added arcs.
+Each added arc copies the tables of one conditional arc and applies them to both output edges, so in a session of the FF corner alone a rising-to-rising or falling-to-falling transition through XOR2x1, XNOR2x1 or the xp5 sizes comes out up to 13.6 ps faster (4.8 ps for XNOR2x2, none for XOR2x2 and HAxp5).
+Sign-off times each corner alone, so its FF hold through these cells can be lower than the flow's, and its figure is the one that counts. The slow libraries are read first in every session with both corners, because with the fast ones first the slow scenes take the added arcs from the FF tables.
 
 Detailed routing follows with the flow's antenna repair and filler, and the stage keeps its database as ``5_route_drt.odb``.
 The detailed router's memory grows with the routed design through its first pass, not with its thread count. It peaked at 46.0 GB on 8 threads (run ``route-k9-r5``) and at 46.1 GB on 7 (run ``route-k9-r6-skew``, 1 h 39 min), of the machine's 47 GB, so nothing else runs beside the stage. It stays on 7 threads, a count that repeats exactly.
