@@ -28,6 +28,7 @@ lane_colours = [(230, 25, 75), (60, 180, 75), (255, 200, 25), (0, 130, 200), (24
 unit_colours = {
     "u_normalizer": (0, 0, 0),
     "u_sequencer": (90, 90, 90),
+    "u_track_delay": (100, 50, 0),
     "u_fifo": (0, 0, 128),
     "u_ingest": (0, 0, 128),
     "u_track_store": (0, 0, 128),
