@@ -1,7 +1,7 @@
 Testbench, coverage and mutants
 ===============================
 
-Run ``function``: ``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants`` on the RTL and bench of commit 0575dc8.
+Run ``function_v2``: ``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_v2`` on the RTL and bench of commit b052ec5, which carries the track's attributes in the shared delay line.
 
 ==========================  ==========================================
 figure                      value
@@ -9,9 +9,9 @@ figure                      value
 bench runs                  9 of 9 pass, about 2 s of simulation in all
 bench_event_cycles          1,441 (limit 1,530)
 bench_turnaround_cycles     40 (limit 48)
-line coverage               99.8% (1,047 of 1,049)
-branch coverage             98.2% (502 of 511)
-mutants over all modules    28 of 30 caught (bar 26)
+line coverage               99.8% (1,054 of 1,056)
+branch coverage             98.3% (506 of 515)
+mutants over all modules    27 of 30 caught (bar 26)
 mutants in control logic    18 of 20 caught (bar 14), 1 proved equivalent
 ==========================  ==========================================
 
@@ -22,27 +22,29 @@ Three were answered with new cases and are now caught:
 - the count of status words that an open event owns (a ``config`` case where the dropped event owns two),
 - the read pointer that the FIFO's write side sees (a ``stalls`` case that fills the FIFO to exactly eight words with the ingest held, so that a ninth word is lost).
 
+The next draw, run ``function`` on commit 0575dc8 before the shared delay line, gave 28 of 30 and 18 of 20 with survivors 12, 20, 98 and 108.
+The reset mutant of ``product_valid`` that was 20 there is 21 in this draw, and the draw adds survivor 22 on the lane's new landing register for the last flag.
+
 Not run here: simulation of the netlists (gatesim), which needs the final netlist.
 
 Survivors
 ---------
 
-The other four still survive.
+Five mutants survive this draw.
 No input that the interface allows makes any of them visible at the ports, so none can be answered with a test.
 We showed each one equivalent with a miter of the design against its mutant in SymbiYosys.
 The mutant is made by Yosys's ``mutate`` on the same cell and pin that the draw names.
-The sign-off command's own proof of equivalence runs out of time on all four.
+The sign-off command's own proof of equivalence runs out of time on all five.
 
 ============  =============================  ============================================  ============================================
 survivor      place                          change                                        result
 ============  =============================  ============================================  ============================================
 12, all       ``mvf_exp.sv:138``, lane 4     bit 2 of ``slope_q * fraction_q`` stuck at 0  equivalent in any context (``exp_product``)
-20, all       ``mvf_lane.sv:323``, lane 3    ``product_valid`` reset to 1                  equivalent in the fitter (``lane``)
+21, all       ``mvf_lane.sv:296``, lane 3    ``product_valid`` reset to 1                  equivalent in the fitter (``lane``)
+22, all       ``mvf_lane.sv:151``, lane 4    ``combine_last`` stuck at 1                   equivalent in the fitter (``lane``)
 98, control   ``mvf_divider.sv:47``, lane 2  ``done`` without ``step == 16``, so ``busy``  equivalent in the fitter (``lane``)
 108, control  ``mvf_divider.sv:38``, lane 4  bit 4 of ``step`` stuck at 1 outside a start  equivalent in any context (``divider_step``)
 ============  =============================  ============================================  ============================================
-
-The bench is unchanged, so the figures stay at 28 of 30 and 18 of 20, with the same four survivors before and after.
 
 Interpolation product (12)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,17 +75,33 @@ The distance stage also reads ``z_pos`` in idle cycles, so during the division t
 The normalizer and ``mvf_reciprocal`` are a nine-stage pipeline in which every register takes only the stage before, so 1/Z changes only in idle slots as well.
 Every lane and the weight store use 1/Z and the stored bytes only with their valid flags.
 
-Product valid at reset (20)
+Product valid at reset (21)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant holds ``product_valid`` at 1 through a core reset, so in the first cycle after it the sums take one extra term from the product registers.
 The reset has cleared every last flag, on the shared delay line and in the lane, so no division starts from these sums.
 The sequencer starts every fit with a seed load, whose ``seed_apply`` clears the sums, and it reads them only later, in its select and record states.
 
+Last flag stuck at 1 (22)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds lane 4's ``combine_last`` at 1, so the lane starts a division (``divide_start``) after every track of a pass instead of after the last one only.
+``mvf_divider`` restarts on every start, and during a pass the next track restarts it one cycle later, so it stays at step 0 and never reaches ``done``.
+The last track of the pass starts it from the final sums in the same cycle as in the design, and from then on the two dividers agree.
+Nothing else reads ``combine_last``.
+
+This rests on the sequencer reading every pass without a gap.
+In its READ state it issues one read per cycle, from address 0 up to N - 1, and it leaves the state only after the read of the last address.
+No read of a pass is lost, because the ingest writes only into a free track buffer, and the buffer being fitted is released only after the last read of the sixth pass.
+Every read reaches the track bus 4 cycles after its address.
+So ``trk_valid`` stays 1 from the first track of a pass to its last, a valid track outside a pass is always a first one, and the next pass starts 40 cycles after the last track of the one before.
+A core reset clears the sequencer, the delay line and every lane in the same cycle.
+If two tracks of one pass came 17 or more cycles apart, the mutant would finish a division from partial sums and write it into ``z_pos``, and a track of the same pass after that write would read the wrong position.
+
 Lane miter
 ~~~~~~~~~~
 
-``tests/formal/lane.sby`` checks the two lane cases.
+``tests/formal/lane.sby`` checks the three lane cases.
 The miter contains one shared delay line (``mvf_track_delay``) fed from the track bus, and a design lane and a mutant lane fed from the line and the bus, wired as in ``mvf_fitter``.
 The line and both lanes share one reset, and both lanes take the same seed inputs.
 In the fitter the line and each lane have a reset register of their own on the core reset, and all of them leave reset in the same cycle.
@@ -92,7 +110,8 @@ The harness stands in for the sequencer and the normalizer with these assumption
 
 - ``trk_first``, ``trk_last`` and ``trk_final`` come only with ``trk_valid``,
 - a track comes only after a seed load since the last reset, and at least 40 cycles after the previous ``trk_last``,
-- ``recip_valid`` follows ``g_valid`` by 9 cycles, and 1/Z is the same for both lanes in valid slots and free in idle ones.
+- ``recip_valid`` follows ``g_valid`` by 9 cycles, and 1/Z is the same for both lanes in valid slots and free in idle ones,
+- in the ``combine_last`` task only, the tracks of a pass are contiguous: ``trk_valid`` stays 1 from a first flag to the next last flag, a valid track outside a pass carries a first flag, and no first flag comes inside a pass.
 
 It asserts what the fitter reads from the lanes and the line:
 
@@ -103,32 +122,41 @@ It asserts what the fitter reads from the lanes and the line:
 
 Lemmas on the pass timing and on the data of valid slots, written with hierarchical names into the line and both lanes, make the property inductive at depth 3.
 The timing lemmas follow the last flag through the line's ``last_pipe`` in stages 1 to 21 and the lane's ``combine_last`` in stage 22, and tie the division that it starts to the cycles since ``trk_last``.
+The ``combine_last`` task adds a lemma for every stage from 1 to 23 that a track other than the last of its pass has the next track one stage behind it, and ties each stage to the cycles since ``trk_last``.
+Its divider lemmas let the two dividers differ only while the mutant's is being restarted at step 0 with the design's idle, or in their data registers alone while both are idle after a reset.
 The ``idle_recip`` task runs the design lane against itself with the same free 1/Z in idle slots, which covers the other eight lanes under mutant 98.
-The cover tasks reach a division in which the two positions differ, a next pass at exactly 40 cycles, and differing sums after a reset, so the assumptions do not hide the mutants.
+The cover tasks reach a division in which the two positions differ, a next pass at exactly 40 cycles, differing sums after a reset, a restart of the mutant's divider by a track that is not the last, and the division that follows such restarts, so the assumptions do not hide the mutants.
 
 To see the miter fail, we ran it once on a copy in which the mutant lane takes ``line_z0`` one register late.
 The ``idle_recip`` task then ends UNKNOWN, with its induction step failing on the lemma for the position and pT products.
 BMC of the same copy from the start state fails that lemma at step 23.
 
+We also ran ``combine_last`` once on a copy without the assumption of contiguous passes.
+It ends UNKNOWN, with its induction step failing on the stage lemmas, and BMC of that copy fails the contiguity lemma at step 3.
+On a further copy with the lemmas switched off and the data inputs held constant, BMC fails the assertion on ``z_pos`` at step 43.
+In that trace a track without a first or last flag comes at step 2 and no last flag follows, so the mutant lane's division runs to the end and its ``z_pos`` holds the quotient from step 43, while the design lane keeps its start position.
+
 The line and both lanes start from zeros.
 ``formalff -declockgate`` turns the clock gates into register enables, with ``tests/formal/icg_model.v`` standing in for the kit's ICGx1, whose model Yosys cannot read.
 
-==========================  ==========================  ====================================
-task                        mutant                      result
-==========================  ==========================  ====================================
-exp_product survivor        bit 2 stuck at 0            pass, induction at depth 3
-exp_product neighbour       bit 5 stuck at 0            fails, as expected
-divider_step survivor       bit 4 stuck at 1            pass, PDR
-divider_step neighbour      bit 3 stuck at 1            fails, as expected
-lane divider_done           survivor 98                 pass, induction at depth 3
-lane product_reset          survivor 20                 pass, induction at depth 3
-lane idle_recip             none                        pass, induction at depth 3
-lane covers                 survivors 98 and 20         all three reached by BMC at depth 48
-lane idle_recip, on a copy  ``line_z0`` one stage late  fails, as expected
-==========================  ==========================  ====================================
+============================  ==========================  ====================================
+task                          mutant                      result
+============================  ==========================  ====================================
+exp_product survivor          bit 2 stuck at 0            pass, induction at depth 3
+exp_product neighbour         bit 5 stuck at 0            fails, as expected
+divider_step survivor         bit 4 stuck at 1            pass, PDR
+divider_step neighbour        bit 3 stuck at 1            fails, as expected
+lane divider_done             survivor 98                 pass, induction at depth 3
+lane product_reset            survivor 21                 pass, induction at depth 3
+lane combine_last             survivor 22                 pass, induction at depth 3
+lane idle_recip               none                        pass, induction at depth 3
+lane covers                   survivors 98, 21 and 22     all five reached by BMC at depth 48
+lane idle_recip, on a copy    ``line_z0`` one stage late  fails, as expected
+lane combine_last, on a copy  22, passes not contiguous   fails, as expected
+============================  ==========================  ====================================
 
 Each file is run from the project root, for example ``sby -f -j 3 --prefix build/formal/lane tests/formal/lane.sby``.
-The first two take seconds and ``lane.sby`` takes under 5 minutes on three processes, its longest task being ``divider_done``.
+The first two take seconds and ``lane.sby`` takes about 12 minutes on three processes, its longest task being ``combine_last`` at about 8 minutes.
 ``make formal`` runs all three, and CI does not run them.
 The miter holds one lane of each kind and stands in for the sequencer and the normalizer.
 The step from there to the fitter of nine lanes rests on the timing argued above and on the pipeline table of the plan, and it is not checked formally.

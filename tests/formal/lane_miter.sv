@@ -1,6 +1,7 @@
 module lane_miter #(
   parameter int INDEX = 2,
-  parameter bit PRODUCT_RESET = 0       // lemmas for product_valid's reset value, else for the divider's done
+  parameter bit PRODUCT_RESET = 0,      // lemmas for product_valid's reset value, else for the divider's done
+  parameter bit COMBINE_LAST = 0        // lemmas and contiguous passes for a last flag stuck at 1
 ) (
   input logic               clk,
   input logic               rst,
@@ -217,7 +218,8 @@ module lane_miter #(
                        && u_design.u_divider.zero_weight == u_mutant.u_divider.zero_weight;
 
   always_comb begin
-    assert (u_design.u_divider.busy == u_mutant.u_divider.busy && u_design.u_divider.step == u_mutant.u_divider.step);
+    if (!COMBINE_LAST) assert (u_design.u_divider.busy == u_mutant.u_divider.busy
+                               && u_design.u_divider.step == u_mutant.u_divider.step);
   end
 
   if (PRODUCT_RESET) begin : g_product_reset
@@ -238,6 +240,85 @@ module lane_miter #(
     // Reached in the cover task
     always_comb begin
       cover (!sums_equal && !rst);
+    end
+  end else if (COMBINE_LAST) begin : g_combine_last
+    logic        in_pass;               // a first flag has come and its last flag not yet
+    logic        restarted;             // the mutant divider took a start that the design did not
+    logic        restarting;
+    logic        control_equal;
+    logic [23:0] stage_valid;           // a track at stage n
+    logic [23:0] stage_last;            // the last track of a pass at stage n
+
+    // CONTIGUOUS PASSES
+    // The sequencer's READ state reads a pass from address 0 to the last address,
+    // one address per cycle, from a buffer that the ingest does not write, and each
+    // read reaches the track bus four cycles later. So trk_valid stays 1 from a first
+    // flag to the next last flag, and a valid track outside a pass carries a first flag.
+    always_ff @(posedge clk) begin
+      if (rst) in_pass <= 1'b0;
+      else if (trk_last) in_pass <= 1'b0;
+      else if (trk_valid && trk_first) in_pass <= 1'b1;
+    end
+
+    always_comb begin
+      if (in_pass) assume (trk_valid && !trk_first);
+      if (trk_valid && !in_pass) assume (trk_first);
+    end
+
+    // Stages of one track
+    assign stage_valid[0] = trk_valid;
+    assign stage_valid[1] = u_design.in_valid;
+    assign stage_valid[7:2] = u_design.valid_pipe;
+    assign stage_valid[16:8] = norm_valid;
+    assign stage_valid[17] = u_design.recip_valid_q;
+    assign stage_valid[20:18] = u_design.weight_valid_pipe;
+    assign stage_valid[21] = u_design.product_valid;
+    assign stage_valid[22] = u_design.combine_valid;
+    assign stage_valid[23] = u_mutant.divide_start;
+
+    assign stage_last[0] = trk_last;
+    assign stage_last[21:1] = u_line.last_pipe;
+    assign stage_last[22] = u_design.combine_last;
+    assign stage_last[23] = u_design.divide_start;
+
+    // Each track of a pass but the last has its successor one stage behind it,
+    // and a track's stage ties it to the cycles since trk_last.
+    always_comb begin
+      assert (in_pass == (stage_valid[1] && !stage_last[1]));
+      for (int n = 1; n <= 23; n++) begin
+        if (stage_last[n]) assert (stage_valid[n]);
+        if (stage_valid[n] && !stage_last[n]) assert (stage_valid[n-1]);
+        if (stage_valid[n]) assert (since_last <= 7'(n) || since_last >= 7'(PASS_GAP + n));
+      end
+    end
+
+    // DIVIDER RESTARTS
+    // The mutant starts its divider on every track at stage 23, and the next
+    // track restarts it one cycle later, so it never reaches step 16 inside a
+    // pass. The last track starts both dividers from the same sums. A reset in
+    // a pass can leave the mutant's data registers apart, which nothing reads
+    // until the next start loads them.
+    assign control_equal = u_design.u_divider.busy == u_mutant.u_divider.busy
+                         && u_design.u_divider.step == u_mutant.u_divider.step;
+    assign restarting = u_mutant.u_divider.busy && u_mutant.u_divider.step == 5'd0
+                      && u_mutant.divide_start && !u_design.u_divider.busy;
+
+    always_comb begin
+      assert (sums_equal);
+      assert (z_design == z_mutant);
+      if (!control_equal) assert (restarting);
+      if (!divider_equal) assert (restarting || (!u_design.u_divider.busy && !u_mutant.u_divider.busy));
+    end
+
+    // Reached in the cover task
+    always_ff @(posedge clk) begin
+      if (rst) restarted <= 1'b0;
+      else if (u_mutant.divide_start && !u_design.divide_start) restarted <= 1'b1;
+    end
+
+    always_comb begin
+      cover (u_mutant.divide_start && !u_design.divide_start && !rst);
+      cover (restarted && u_design.divide_done && !rst);
     end
   end else begin : g_divider_done
     // The mutant writes a partial quotient into z_pos in every cycle of a
