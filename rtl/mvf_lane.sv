@@ -106,9 +106,13 @@ module mvf_lane
   logic signed [39:0] sum_z;
   logic signed [39:0] sum_z_next;
   logic [23:0]        sum_w_next;
-  logic [35:0]        sum_p_next;
   logic               sums_enable;
   logic               sums_clk;
+  logic [35:0]        pt_addend;
+  logic [12:0]        pt_block_next [3];
+  logic [2:1]         pt_carry;               // carry into blocks 1 and 2, one cycle late
+  logic               pt_sum_enable;
+  logic               pt_sum_clk;
 
   logic               seed_apply;
   logic signed [15:0] seed_base;
@@ -332,7 +336,6 @@ module mvf_lane
   // The clock gate holds the sums in all other cycles, so the registers carry no enable of their own.
   assign sum_w_next = sum_w + 24'(weight_combined);
   assign sum_z_next = sum_z + 40'(z_product);
-  assign sum_p_next = sum_p + 36'(pt_product);
 
   assign sums_enable = combine_valid | seed_apply;
 
@@ -347,15 +350,49 @@ module mvf_lane
     if (seed_apply) begin
       sum_w <= 24'd0;
       sum_z <= 40'sd0;
-      sum_p <= 36'd0;
     end else if (combine_first) begin
       sum_w <= 24'(weight_combined);
       sum_z <= 40'(z_product);
-      sum_p <= 36'(pt_product);
     end else begin
       sum_w <= sum_w_next;
       sum_z <= sum_z_next;
-      sum_p <= sum_p_next;
+    end
+  end
+
+  // PT SUM
+  // Only the primary selection and the record read S_p, at least 18 cycles after
+  // the last product. It is kept as three 12-bit blocks, and the carry out of a
+  // block enters the next block one cycle later, so that no carry crosses all
+  // 36 bits in one cycle. The gate stays open until the carries have settled,
+  // which takes two cycles after the last product.
+  assign pt_addend = combine_valid ? 36'(pt_product) : 36'd0;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      pt_block_next[k] = {1'b0, sum_p[12*k +: 12]} + {1'b0, pt_addend[12*k +: 12]}
+                       + ((k == 0) ? 13'd0 : {12'd0, pt_carry[k]});
+    end
+  end
+
+  assign pt_sum_enable = combine_valid | seed_apply | (pt_carry != 2'd0);
+
+  mvf_clock_gate u_cg_pt_sum (
+    .clk         (clk),
+    .enable      (pt_sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pt_sum_clk)
+  );
+
+  always_ff @(posedge pt_sum_clk) begin
+    if (seed_apply) begin
+      sum_p <= 36'd0;
+      pt_carry <= 2'd0;
+    end else if (combine_first) begin
+      sum_p <= 36'(pt_product);
+      pt_carry <= 2'd0;
+    end else begin
+      sum_p <= {pt_block_next[2][11:0], pt_block_next[1][11:0], pt_block_next[0][11:0]};
+      pt_carry <= {pt_block_next[1][12], pt_block_next[0][12]};
     end
   end
 
