@@ -174,6 +174,10 @@ first and last of a pass     cycle 22     21                  ``combine_first``,
 index and final flag         cycle 21     21                  none, read by the weight store
 ===========================  ===========  ==================  ===================================
 
+S_p is kept as three 12-bit blocks, and the carry out of a block enters the next block one cycle later, so that no carry crosses all 36 bits in one cycle.
+The carries settle in the two cycles after the last product, while the pT sum's own clock gate stays open, and only the primary selection and the record read S_p, at least 18 cycles after the last product.
+S_w and S_z keep full adders, because the divider reads them in cycle 23.
+
 The next pass's first track may be on the bus 40 cycles after the last track of the pass before it, so T = 40 from read to read.
 The tail is C = 4 + 41 = 45.
 Each product that fills a stage is formed from four-bit slices of one operand, so that every partial product fits one cycle at SS without a stage of its own (the record of run ``place-k9-split`` gives the figures).
@@ -356,6 +360,7 @@ Utilization is measured over the L by ``scripts/check_floorplan.py``. The sign-o
 - The weight store sits in the southwest along the south edge, as three mirrored pairs whose pin edges face 17.2 um channels (15 um of rows after the halos). Each macro stands where its pin centres lie on M4 tracks, so the weight store starts four rows above the core edge. Bank b of buffer A pairs with bank b of buffer B, since the same four lanes write both.
 - The track store is a stacked pair on the west edge above the weight store, with the FIFO and ingest between it and the west pins.
 - The lanes fill both arms. Lanes 0 to 3 land in the north column and 4 to 8 in the east arm, from the placer alone.
+- The normalizer is left where the placer puts it, in the north column, and not fenced at the inner corner. On run ``route-k9-r8`` its registers centre at (89.9, 172.1), about 75 um from the corner at (122.3, 102.1). The gather into it and the broadcast out of it are register-to-register hops, and with the clock tree in they hold +0.95 ns and +0.53 ns of setup at SS (placement estimate of the wires), more than any lane path, so a shorter span gains nothing. A fence would also have to hold every one of its 5,600 gates, which the flat netlist does not name.
 - The output unit sits at the south edge by its pins.
 - No bin of 10.8 um is denser than 60% after global placement.
 
