@@ -1,7 +1,7 @@
 Testbench, coverage and mutants
 ===============================
 
-Run ``function_v2``: ``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_v2`` on the RTL and bench of commit b052ec5, which carries the track's attributes in the shared delay line.
+Run ``function_pt``: ``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_pt`` on the RTL and bench of commit 0dba91f, which keeps the lane's pT sum as three 12-bit blocks whose carries enter the next block one cycle later.
 
 ==========================  ==========================================
 figure                      value
@@ -9,8 +9,8 @@ figure                      value
 bench runs                  9 of 9 pass, about 2 s of simulation in all
 bench_event_cycles          1,441 (limit 1,530)
 bench_turnaround_cycles     40 (limit 48)
-line coverage               99.8% (1,054 of 1,056)
-branch coverage             98.3% (506 of 515)
+line coverage               99.8% (1,066 of 1,068)
+branch coverage             98.3% (511 of 520)
 mutants over all modules    27 of 30 caught (bar 26)
 mutants in control logic    18 of 20 caught (bar 14), 1 proved equivalent
 ==========================  ==========================================
@@ -23,7 +23,8 @@ Three were answered with new cases and are now caught:
 - the read pointer that the FIFO's write side sees (a ``stalls`` case that fills the FIFO to exactly eight words with the ingest held, so that a ninth word is lost).
 
 The next draw, run ``function`` on commit 0575dc8 before the shared delay line, gave 28 of 30 and 18 of 20 with survivors 12, 20, 98 and 108.
-The reset mutant of ``product_valid`` that was 20 there is 21 in this draw, and the draw adds survivor 22 on the lane's new landing register for the last flag.
+The reset mutant of ``product_valid`` that was 20 there became 21 in run ``function_v2`` on commit b052ec5, which also added survivor 22 on the lane's new landing register for the last flag.
+This run leaves the same five survivors, with 21 and 22 four lines further down ``mvf_lane.sv`` than in ``function_v2``.
 
 Not run here: simulation of the netlists (gatesim), which needs the final netlist.
 
@@ -40,8 +41,8 @@ The sign-off command's own proof of equivalence runs out of time on all five.
 survivor      place                          change                                        result
 ============  =============================  ============================================  ============================================
 12, all       ``mvf_exp.sv:138``, lane 4     bit 2 of ``slope_q * fraction_q`` stuck at 0  equivalent in any context (``exp_product``)
-21, all       ``mvf_lane.sv:296``, lane 3    ``product_valid`` reset to 1                  equivalent in the fitter (``lane``)
-22, all       ``mvf_lane.sv:151``, lane 4    ``combine_last`` stuck at 1                   equivalent in the fitter (``lane``)
+21, all       ``mvf_lane.sv:300``, lane 3    ``product_valid`` reset to 1                  equivalent in the fitter (``lane``)
+22, all       ``mvf_lane.sv:155``, lane 4    ``combine_last`` stuck at 1                   equivalent in the fitter (``lane``)
 98, control   ``mvf_divider.sv:47``, lane 2  ``done`` without ``step == 16``, so ``busy``  equivalent in the fitter (``lane``)
 108, control  ``mvf_divider.sv:38``, lane 4  bit 4 of ``step`` stuck at 1 outside a start  equivalent in any context (``divider_step``)
 ============  =============================  ============================================  ============================================
@@ -127,6 +128,21 @@ Its divider lemmas let the two dividers differ only while the mutant's is being 
 The ``idle_recip`` task runs the design lane against itself with the same free 1/Z in idle slots, which covers the other eight lanes under mutant 98.
 The cover tasks reach a division in which the two positions differ, a next pass at exactly 40 cycles, differing sums after a reset, a restart of the mutant's divider by a track that is not the last, and the division that follows such restarts, so the assumptions do not hide the mutants.
 
+The pT sum's clock gate also stays open while a carry is pending (``pt_carry``), and in such a cycle a first flag loads ``pt_product`` as it stands.
+With the lemmas of run ``function_v2``, all four prove tasks on commit 0dba91f ended UNKNOWN within 20 s, each with its induction step failing on the sums:
+
+.. code-block:: text
+
+   engine_0.induction: ##   0:00:06  Temporal induction failed!
+   engine_0.induction: ##   0:00:06  Assert failed in lane_miter: lane_miter.sv:145.22-145.92 (_witness_.check_1007)
+   summary: engine_0 (smtbmc yices) returned FAIL for induction
+
+In every counterexample ``combine_first`` is set without ``combine_valid`` while a carry is pending, so each lane loads its own idle ``pt_product``.
+This state cannot be reached from reset, because a first flag comes only with a track.
+We added a lemma for every stage from 1 to 22 that a first flag comes with a valid track, and the sums lemma now includes both lanes' ``pt_carry``.
+The miter compares S_p in every cycle after a seed and so needs no lemma that the carries have settled.
+That they settle before the sequencer reads S_p is left to the testbench.
+
 To see the miter fail, we ran it once on a copy in which the mutant lane takes ``line_z0`` one register late.
 The ``idle_recip`` task then ends UNKNOWN, with its induction step failing on the lemma for the position and pT products.
 BMC of the same copy from the start state fails that lemma at step 23.
@@ -136,27 +152,36 @@ It ends UNKNOWN, with its induction step failing on the stage lemmas, and BMC of
 On a further copy with the lemmas switched off and the data inputs held constant, BMC fails the assertion on ``z_pos`` at step 43.
 In that trace a track without a first or last flag comes at step 2 and no last flag follows, so the mutant lane's division runs to the end and its ``z_pos`` holds the quotient from step 43, while the design lane keeps its start position.
 
+With the first-flag lemmas in place, we ran ``divider_done`` once on a copy whose mutant lane has its carry into block 1 (bit 1 of ``pt_carry``) stuck at 0.
+It ends UNKNOWN, with its induction step failing on the sums lemma, and BMC of that copy fails the same lemma at step 26, where the design lane holds a carry and the mutant lane none.
+
 The line and both lanes start from zeros.
 ``formalff -declockgate`` turns the clock gates into register enables, with ``tests/formal/icg_model.v`` standing in for the kit's ICGx1, whose model Yosys cannot read.
 
-============================  ==========================  ====================================
-task                          mutant                      result
-============================  ==========================  ====================================
-exp_product survivor          bit 2 stuck at 0            pass, induction at depth 3
-exp_product neighbour         bit 5 stuck at 0            fails, as expected
-divider_step survivor         bit 4 stuck at 1            pass, PDR
-divider_step neighbour        bit 3 stuck at 1            fails, as expected
-lane divider_done             survivor 98                 pass, induction at depth 3
-lane product_reset            survivor 21                 pass, induction at depth 3
-lane combine_last             survivor 22                 pass, induction at depth 3
-lane idle_recip               none                        pass, induction at depth 3
-lane covers                   survivors 98, 21 and 22     all five reached by BMC at depth 48
-lane idle_recip, on a copy    ``line_z0`` one stage late  fails, as expected
-lane combine_last, on a copy  22, passes not contiguous   fails, as expected
-============================  ==========================  ====================================
+==================================  ==========================  =====================================  ==========
+task                                mutant                      result                                 time
+==================================  ==========================  =====================================  ==========
+exp_product survivor                bit 2 stuck at 0            pass, induction at depth 3             not rerun
+exp_product neighbour               bit 5 stuck at 0            fails, as expected                     not rerun
+divider_step survivor               bit 4 stuck at 1            pass, PDR                              not rerun
+divider_step neighbour              bit 3 stuck at 1            fails, as expected                     not rerun
+lane, four tasks, old lemmas        survivors 98, 21 and 22     UNKNOWN, induction fails on the sums   under 20 s
+lane divider_done                   survivor 98                 pass, induction at depth 3             6 min 48 s
+lane product_reset                  survivor 21                 pass, induction at depth 3             6 min 25 s
+lane combine_last                   survivor 22                 pass, induction at depth 3             6 min 29 s
+lane idle_recip                     none                        pass, induction at depth 3             4 min 30 s
+lane covers                         survivors 98, 21 and 22     all five reached by BMC at depth 48    15 s
+lane idle_recip, on a copy          ``line_z0`` one stage late  fails, as expected                     not rerun
+lane combine_last, on a copy        22, passes not contiguous   fails, as expected                     not rerun
+lane divider_done, on a copy        98, carry 1 stuck at 0      fails, as expected (BMC, step 26)      22 min
+==================================  ==========================  =====================================  ==========
+
+Every lane row but the one with the old lemmas includes the first-flag lemmas.
+The times of the four prove tasks and the covers run from the engine's start to its result, in one run of the whole file on three processes that took 11 min 3 s.
+The copy's BMC ran on its own.
 
 Each file is run from the project root, for example ``sby -f -j 3 --prefix build/formal/lane tests/formal/lane.sby``.
-The first two take seconds and ``lane.sby`` takes about 12 minutes on three processes, its longest task being ``combine_last`` at about 8 minutes.
+The first two take seconds and ``lane.sby`` takes about 11 minutes on three processes.
 ``make formal`` runs all three, and CI does not run them.
 The miter holds one lane of each kind and stands in for the sequencer and the normalizer.
 The step from there to the fitter of nine lanes rests on the timing argued above and on the pipeline table of the plan, and it is not checked formally.

@@ -165,6 +165,42 @@ module lane_miter #(
     if (seed_seen && !sums_seeded) assert (u_design.seed_apply);
   end
 
+  // TRACK STAGES
+  // Stage 23 is the mutant's divider start, which takes every track in the
+  // combine_last task.
+  logic [23:0] stage_valid;             // a track at stage n
+  logic [22:0] stage_first;             // the first track of a pass at stage n
+  logic [23:0] stage_last;              // the last track of a pass at stage n
+
+  assign stage_valid[0] = trk_valid;
+  assign stage_valid[1] = u_design.in_valid;
+  assign stage_valid[7:2] = u_design.valid_pipe;
+  assign stage_valid[16:8] = norm_valid;
+  assign stage_valid[17] = u_design.recip_valid_q;
+  assign stage_valid[20:18] = u_design.weight_valid_pipe;
+  assign stage_valid[21] = u_design.product_valid;
+  assign stage_valid[22] = u_design.combine_valid;
+  assign stage_valid[23] = u_mutant.divide_start;
+
+  assign stage_first[0] = trk_first;
+  assign stage_first[21:1] = u_line.first_pipe;
+  assign stage_first[22] = u_design.combine_first;
+
+  assign stage_last[0] = trk_last;
+  assign stage_last[21:1] = u_line.last_pipe;
+  assign stage_last[22] = u_design.combine_last;
+  assign stage_last[23] = u_design.divide_start;
+
+  // The pT sum's gate stays open while a carry is pending, and a first flag
+  // then loads pt_product, which the lanes share only in valid slots. So a
+  // first flag at any stage must come with a track.
+  always_comb begin
+    for (int n = 1; n <= 22; n++) begin
+      if (stage_first[n]) assert (stage_valid[n]);
+    end
+    assert (u_mutant.combine_first == u_design.combine_first);
+  end
+
   // SLOT DATA
   // Data of a valid slot is the same in both lanes at every stage.
   always_comb begin
@@ -210,6 +246,7 @@ module lane_miter #(
   logic divider_equal;
 
   assign sums_equal = sum_w_design == sum_w_mutant && sum_p_design == sum_p_mutant
+                    && u_design.pt_carry == u_mutant.pt_carry
                     && u_design.sum_z == u_mutant.sum_z;
   assign divider_equal = u_design.u_divider.remainder == u_mutant.u_divider.remainder
                        && u_design.u_divider.quotient == u_mutant.u_divider.quotient
@@ -246,8 +283,6 @@ module lane_miter #(
     logic        restarted;             // the mutant divider took a start that the design did not
     logic        restarting;
     logic        control_equal;
-    logic [23:0] stage_valid;           // a track at stage n
-    logic [23:0] stage_last;            // the last track of a pass at stage n
 
     // CONTIGUOUS PASSES
     // The sequencer's READ state reads a pass from address 0 to the last address,
@@ -264,22 +299,6 @@ module lane_miter #(
       if (in_pass) assume (trk_valid && !trk_first);
       if (trk_valid && !in_pass) assume (trk_first);
     end
-
-    // Stages of one track
-    assign stage_valid[0] = trk_valid;
-    assign stage_valid[1] = u_design.in_valid;
-    assign stage_valid[7:2] = u_design.valid_pipe;
-    assign stage_valid[16:8] = norm_valid;
-    assign stage_valid[17] = u_design.recip_valid_q;
-    assign stage_valid[20:18] = u_design.weight_valid_pipe;
-    assign stage_valid[21] = u_design.product_valid;
-    assign stage_valid[22] = u_design.combine_valid;
-    assign stage_valid[23] = u_mutant.divide_start;
-
-    assign stage_last[0] = trk_last;
-    assign stage_last[21:1] = u_line.last_pipe;
-    assign stage_last[22] = u_design.combine_last;
-    assign stage_last[23] = u_design.divide_start;
 
     // Each track of a pass but the last has its successor one stage behind it,
     // and a track's stage ties it to the cycles since trk_last.
