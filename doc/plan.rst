@@ -289,6 +289,16 @@ Sign-off times each corner alone, so its FF hold through these cells can be lowe
 Detailed routing follows with the flow's antenna repair and filler, and the stage keeps its database as ``5_route_drt.odb``.
 The detailed router's memory grows with the routed design through its first pass, not with its thread count. It peaked at 46.0 GB on 8 threads (run ``route-k9-r5``) and at 46.1 GB on 7 (run ``route-k9-r6-skew``, 1 h 39 min), of the machine's 47 GB, so nothing else runs beside the stage. It stays on 7 threads, a count that repeats exactly.
 
+We checked whether that memory is the router's own data or memory that the allocator keeps, on the global route of run ``route-k9-r8``, whose record gives the samples.
+With glibc's allocator as installed and 4 threads, the router held 4.3 GB at the start of its first pass, gained about 1.25 GB every 20 seconds, and held 19.9 GB when 10% of the pass was done, as release 1.1 did on 7 threads (19.7 GB).
+At that point glibc's own statistics (``malloc_info``) gave 19.48 GB taken from the system, of which only 12.8 MB lay in free chunks: 6.5 GB in the main arena, 4.3 GB in each of the three worker threads' arenas and 0.9 GB in large mapped blocks.
+The memory is therefore live data of the router, which the allocator cannot return, and no allocator setting on this machine lowers it:
+
+- Two arenas for all threads (``MALLOC_ARENA_MAX=2``) serialized the workers on the allocator's locks. Pin access took over 42 minutes on 7 threads, against 5 minutes in the global-route stage, with a third of the CPU time in the kernel and 78 million context switches, and the run was stopped before routing.
+- jemalloc in place of glibc's allocator grew at the same rate, to 15.3 GB three minutes into the first pass against 15.0 GB.
+
+The stage keeps the installed allocator, and nothing else runs beside it.
+
 The timing ECO (``flow/eco.tcl``) is a stage of the build. It reads ``5_route_drt.odb`` and writes ``5_route.odb``, so that it can run again.
 It extracts the routed wires with the kit's rules, as sign-off does, and times both modes at both corners.
 When nothing misses, it keeps the database as it is and says so in ``eco.rpt``.

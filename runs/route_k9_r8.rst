@@ -80,3 +80,35 @@ Synthesis with ABC's delay target at 1,000 and at 1,400 ps gave the same netlist
 The 36-bit pT sum is read only by the primary selection and the record, at least 18 cycles after the last product, so it no longer needs its carry in the same cycle.
 Commit 0dba91f keeps it as three 12-bit blocks whose carries enter the next block one cycle later and settle in two idle cycles (the specification, section Pipeline), which cuts the chain to 12 bits.
 The 40-bit position sum is read by the divider one cycle after its last term and keeps its full adder.
+
+Detailed router memory
+----------------------
+
+The global route of this run was routed again three times, each in a folder of its own, to find where the router's memory goes.
+
+- With two malloc arenas for all threads (``MALLOC_ARENA_MAX=2``, 7 threads) pin access had reached 70,000 of 81,403 groups after 42 minutes, against 5 minutes for all of them in the global-route stage. The process had 8,315 s of user and 3,926 s of system time and 78 million voluntary context switches, so its threads were waiting on the allocator's locks. It was stopped there.
+- With the installed glibc allocator (4 threads) and with jemalloc loaded in its place (4 threads), side by side.
+
+Resident memory from the start of the first pass, sampled from ``/proc`` every 20 s:
+
+=============  ==============  ==============
+time in pass   glibc           jemalloc
+=============  ==============  ==============
+0 s            4.3 GB          3.7 GB
+60 s           7.8 GB          7.7 GB
+120 s          11.4 GB         11.3 GB
+180 s          15.0 GB         15.3 GB
+221 s          17.5 GB (10%)   stopped
+=============  ==============  ==============
+
+At 10% of the pass on glibc, ``malloc_info`` called into the router from gdb gave 19.48 GB taken from the system and 12.8 MB in free chunks::
+
+  <heap nr="0"> ... <system type="current" size="6481485824"/>
+  <heap nr="1"> ... <total type="rest" count="685" size="7890524"/> <system type="current" size="4369375232"/>
+  <heap nr="2"> ... <system type="current" size="4332576768"/>
+  <heap nr="3"> ... <system type="current" size="4294451200"/>
+  <total type="mmap" count="32" size="908857344"/>
+
+The memory is live data of the router, growing with the workers of the first pass, and the allocator holds almost nothing free.
+A second call into the process was given a null file and stopped it, so the resident size after ``malloc_trim`` was not read.
+No allocator setting was kept: the stage runs with the installed allocator on 7 threads, and nothing else runs beside it.
