@@ -230,7 +230,7 @@ The first synthesis at K = 12 gave 156,546 cells and 22,668 flip-flops, three ti
 Each lane carries about 1,700 flip-flops, mostly the track's z0, pT and index on their way to the weight stage and g waiting for 1/Z, and its five multipliers and three accumulators.
 The specification allows K from 9 to 12 with eight macros, and we take K = 9, the value nearest the plan.
 The planned size is therefore about 123,000 cells after synthesis (run ``place-k9-split``), within the ceiling of 100,000 cells times 1.5 that synthesis may reach.
-With the delay line that all lanes share (``mvf_track_delay``), synthesis gives 113,060 standard cells and 14,430 flip-flops, against 121,978 and 19,038 before (the area breakdown record gives both by unit).
+With the delay line that all lanes share (``mvf_track_delay``) and the pT sum in blocks, synthesis gives 114,167 standard cells and 14,448 flip-flops, against 121,978 and 19,038 before (the area breakdown record gives both by unit for the shared line alone).
 Each lane now holds about 990 flip-flops, of which g waiting for 1/Z is the largest group (153), and its multipliers and accumulators are most of its logic.
 
 Clocks and resets
@@ -338,6 +338,8 @@ With the shared delay line the synthesized netlist holds 14,595 um2 of standard 
 - L core (18,390 + 2,857) / 0.50 = 42,494 um2, which on the grids gives 42,564 um2 (49.9%),
 - box 305.802 x 203.850 um (62,338 um2), core 303.642 x 201.690 um in 747 rows, notch from (122.310, 102.060) to the box's northeast corner, 183.5 x 101.8 um (30.0% of the box).
 
+The pT sum in blocks (see the pipeline section) came later and adds 94 um2 (14,689 um2 synthesized), 0.5% of the setting, so the setting stays.
+
 The macros fit the smaller box without any change of their arrangement. The three weight pairs take x 1.08 to 102.82 um and y 2.16 to 44.16 um along the south edge, and the track store's pair stands at x 18.25 um from y 88.56 to 172.68 um, below the box's top edge at 203.85 um, in the west column, which is 122.3 um wide.
 
 RTL freeze
@@ -364,6 +366,7 @@ Release 1.1 carried the track's z0, pT, pass flags, shift and cut result down ev
 The RTL now carries them once, in ``mvf_track_delay``, with a landing register in every lane (see the pipeline section), and the design review's findings A1 to A5 cover the change.
 No port or cycle changes, T and C stay at 40 and 45, and the locked testbench passes all its runs unchanged.
 Synthesis gives 14,430 flip-flops against 19,038 and 113,068 cells against 121,986 (both with the eight macros), so the fixed standard-cell area moves once, from 20,336 to 18,390 um2, and the box from 319.14 x 212.76 um to 305.80 x 203.85 um.
+The pT sum in three blocks (the pipeline section) was added after the first run on this outline, whose worst paths it ended, and brings the flip-flops to 14,448.
 
 Utilization is measured over the L by ``scripts/check_floorplan.py``. The sign-off command divides by the box, which gives about 0.7 of our figure, and both are reported.
 
