@@ -11,6 +11,27 @@ Run ``route-k9-r7`` took its placement from run ``route-k9-r6-skew`` (same input
 The whole sign-off run with the figures recorded ended SIGNOFF PASS, and so did the run with the release bars. The open limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
+Outline of release 2.0
+----------------------
+
+Release 2.0, which is being closed on the main line and is not yet signed off, carries the track's attributes once for all lanes and moves the outline once, to a fixed standard-cell area of 18,390 um2 (the specification, section Floorplan).
+Its box is 305.802 by 203.85 um (62,338 um2 against 67,900), and the notch runs from (122.31, 102.06) to the box's northeast corner, 183.492 by 101.79 um (30.0% of the box).
+The outline is the polygon (0, 0), (305.802, 0), (305.802, 102.06), (122.31, 102.06), (122.31, 203.85), (0, 203.85).
+Pins, macros and straps keep their rules and move with the edges. From the floorplan of run ``route-k9-r9``:
+
+=====================  ========================================================
+item                   position
+=====================  ========================================================
+weight store           the same six macros at the same places along the south edge
+track T0, T1           18.252, 88.560 (R0) and 18.252, 130.680 (MX)
+west pins, M4          ``clk_rx`` at y = 98.940, ``rst_rx_n``, ``rx_valid``, ``rx_data`` up to y = 162.300
+south pins, M5         ``out_valid`` at x = 198.156, ``out_data`` 199.116 to 259.596, ``out_ready`` at 260.556
+north pins, M5         ``scan_in`` from x = 93.228, ``scan_out``, ``test_mode``, ``scan_en``, ``rst_core_n``, ``clk_core`` at 119.148
+=====================  ========================================================
+
+The IR check feeds 16 VDD and 14 VSS bumps in the smaller L, since two VSS bumps at x = 300 no longer fit (``signoff/power_sources.toml``).
+The sections below describe release 1.1, whose figures hold until release 2.0 is signed off.
+
 Outline
 -------
 
