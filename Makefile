@@ -152,6 +152,11 @@ cts: $(STAMPS)/cts.done
 $(STAMPS)/grt.sum: FORCE
 	$(call checksum,$(ROUTE_INPUTS),$(DONT_USE) $(FLOW_ARGS) $(GRT_HOLD_MARGIN))
 
+# Steps that run our own scripts through the flow's run target get the
+# same time and memory line at the end of their log as the flow's steps.
+LOGS = $(WORK)/logs/asap7/mvf_fitter/base
+TIMED = /usr/bin/time -a -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
+
 # The tree's hold repair keeps 20 ps in hand against placement parasitics.
 # At global routing that margin made 4,194 endpoints for hold repair, at
 # about 30 a minute (run route-k9-r4), so the stage keeps 5 ps.
@@ -164,8 +169,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sum $(STAMPS)/cts.done
 	$(ORFS_ROUTE) clean_route
 	$(ORFS_ROUTE) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) do-grt
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb
-	$(ORFS_ROUTE) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/post_grt.tcl \
-		RUN_LOG_NAME_STEM=5_1_grt_modes run
+	$(TIMED) $(LOGS)/5_1_grt_modes.log $(ORFS_ROUTE) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) \
+		RUN_SCRIPT=$(PROJECT)/flow/post_grt.tcl RUN_LOG_NAME_STEM=5_1_grt_modes run
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
@@ -185,7 +190,7 @@ $(STAMPS)/eco.sum: FORCE
 	$(call checksum,$(ECO_INPUTS),$(DONT_USE) $(FLOW_ARGS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
-	$(ORFS_ROUTE) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TIMED) $(LOGS)/5_4_eco.log $(ORFS_ROUTE) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
 eco: $(STAMPS)/eco.done
