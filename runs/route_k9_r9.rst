@@ -1,0 +1,43 @@
+pT sum in blocks
+================
+
+Run ``route-k9-r9`` builds commit 0dba91f, the shared delay line with the lane's pT sum kept as three 12-bit blocks, on the outline of ``route-k9-r8`` (flow inputs of commit 98a3660, built with ``make`` in a folder of its own).
+
+Cause and fix
+-------------
+
+On ``route-k9-r8`` the worst setup endpoints from the legal placement to global routing were the lanes' pT sums, a 36-bit accumulation of a registered product, whose carry ran through 28 cells in 1,078 ps at SS.
+Synthesis maps every stage to the delay of the slowest path of the whole netlist, so the sum was mapped as a chain of MAJ cells, and its gate's late clock cannot help a path from a sum back into the same sum.
+Only the primary selection and the record read S_p, at least 18 cycles after the last product, so the carry between 12-bit blocks now waits one cycle in a register of its own and settles in two idle cycles (the specification, section Pipeline).
+The change adds two flip-flops and a clock gate in each lane, 18 flip-flops, 1,107 cells and 94 um2 of LEF area in all, and the outline stays.
+
+Results
+-------
+
+==============================  ==================  ==================  ==================
+figure                          route-k9-r7         route-k9-r8         route-k9-r9
+==============================  ==================  ==================  ==================
+flip-flops after synthesis      19,038              14,430              14,448
+legal placement, setup          not read            -105 ps, 618 ends   -53 ps, 124 ends
+after the placement repair      not read            -19.5 ps            +13 ps
+after the tree's repair         -2.4 ps             -21.6 ps            +11 ps
+setup WNS at global routing     -19.3 ps            -49.4 ps            -5.3 ps, 1 end
+after the two-mode pass         -20.5 ps            -50.5 ps            -10.9 ps
+hold after the two-mode pass    +5.2 ps             +5.2 ps             +8.1 ps
+shift hold, removal             +5.6, +5.2 ps       +7.4, +8.6 ps       +7.6, +8.8 ps
+scan hops buffered              2,202               2,220               1,444
+==============================  ==================  ==================  ==================
+
+Setup is func at SS, the legal placement with ideal clocks and the placement estimate (``make place-timing``), the later figures the flow's own with propagated clocks.
+The worst endpoint at global routing is now a weight product of lane 1 (``weight_product[32]``), and the pT sums no longer appear among the endpoints under 0.
+
+===============================  ==========  ==========
+step                             time        peak
+===============================  ==========  ==========
+global placement                 8 min 38 s  2.2 GB
+placement repair                 4 min 45 s  1.6 GB
+clock tree and its repair        19 min 20 s 2.6 GB
+global routing and its repair    33 min 13 s 3.9 GB
+===============================  ==========  ==========
+
+The two-mode pass ran through the flow's run target, which printed no time for it. Its log was last written 6 min 27 s after that of global routing, which bounds the pass. From commit a99a3ec on, both steps that run this way get the flow's time line.
