@@ -288,6 +288,7 @@ Sign-off times each corner alone, so its FF hold through these cells can be lowe
 
 Detailed routing follows with the flow's antenna repair and filler, and the stage keeps its database as ``5_route_drt.odb``.
 The detailed router's memory grows with the routed design through its first pass, not with its thread count. It peaked at 46.0 GB on 8 threads (run ``route-k9-r5``) and at 46.1 GB on 7 (run ``route-k9-r6-skew``, 1 h 39 min), of the machine's 47 GB, so nothing else runs beside the stage. It stays on 7 threads, a count that repeats exactly.
+With the shared delay line (run ``route-k9-r9``) it took 1 h 20 min and peaked at 42.7 GB.
 
 We checked whether that memory is the router's own data or memory that the allocator keeps, on the global route of run ``route-k9-r8``, whose record gives the samples.
 With glibc's allocator as installed and 4 threads, the router held 4.3 GB at the start of its first pass, gained about 1.25 GB every 20 seconds, and held 19.9 GB when 10% of the pass was done, as release 1.1 did on 7 threads (19.7 GB).

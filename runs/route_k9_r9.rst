@@ -41,3 +41,32 @@ global routing and its repair    33 min 13 s 3.9 GB
 ===============================  ==========  ==========
 
 The two-mode pass ran through the flow's run target, which printed no time for it. Its log was last written 6 min 27 s after that of global routing, which bounds the pass. From commit a99a3ec on, both steps that run this way get the flow's time line.
+
+Detailed routing
+----------------
+
+Detailed routing took 1 h 20 min 31 s on 7 threads with the installed allocator and ended with no violation::
+
+  [INFO DRT-0199]   Number of violations = 29074.
+  [INFO DRT-0199]   Number of violations = 3085.
+  [INFO DRT-0199]   Number of violations = 1462.
+  [INFO DRT-0199]   Number of violations = 11.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 08:00:46, elapsed time = 01:13:25, memory = 38745.46 (MB), peak = 41680.39 (MB)
+  Elapsed time: 1:20:31[h:]min:sec. CPU time: user 30512.32 sys 1004.22 (652%). Peak memory: 42680720KB.
+
+Resident memory, sampled every 20 s: 7.7 GB at the start of the first pass, 22.8 GB at 10%, 31.4 GB at 20%, 37.3 GB at 70%, 40.3 GB at the start of the second pass and 42.7 GB at its peak, against 19.7, 29.8 and 36 GB at 10, 20 and 60% and 44 GB in the second pass on release 1.1.
+
+The routed database before the timing ECO, by ``scripts/check_vt.py`` (without filler, decap and tap cells):
+
+=================  ==============================  ==============================
+class              route-k9-r7, routed             route-k9-r9, routed
+=================  ==============================  ==============================
+registers          19,120 cells, 6,961.8 um2       14,539 cells, 5,290.8 um2
+clock tree         3,012 cells, 609.4 um2          2,562 cells, 503.5 um2
+hold and repair    30,595 cells, 2,567.5 um2       22,464 cells, 1,916.3 um2
+logic              98,184 cells, 10,236.8 um2      94,136 cells, 10,060.8 um2
+all                20,375.6 um2, LVT 43.8%         17,771.3 um2, LVT 38.8%
+=================  ==============================  ==============================
+
+The route-k9-r7 column is that of its final database (after its ECO), from its report excerpt.
