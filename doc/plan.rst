@@ -311,6 +311,7 @@ A detailed route of the loaded database passes over the whole die again, and on 
 The nets are routed by windows, each the box of its nets' guides and two gcells more on each side, with the cells within 1 um of it kept as obstacles.
 The session's die grows from the window by whole gcells until it holds every kept cell: on run ``route-k9-r7`` a window whose die was the window itself, with 52 kept cells and taps outside it, made the router corrupt its heap on one thread and on four, and the same window routed clean with the grown die.
 A session that fails, or runs past 10 minutes since a crashed router can hang, fails the stage.
+The limit comes from the measured sessions. The longest took 33.6 s on run ``route-k9-r9`` (three windows of 33.6, 10.8 and 23.0 s) and 25 s on run ``route-k9-r7``, so 10 minutes is 18 times the longest, and still 9 times on a machine at half the speed.
 
 Test
 ----
