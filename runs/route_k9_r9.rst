@@ -70,3 +70,21 @@ all                20,375.6 um2, LVT 43.8%         17,771.3 um2, LVT 38.8%
 =================  ==============================  ==============================
 
 The route-k9-r7 column is that of its final database (after its ECO), from its report excerpt.
+
+Timing ECO
+----------
+
+The ECO stage extracts the routed database with the kit's rules and times both modes at SS and FF. Before its edits it found no setup or hold miss and four slew misses::
+
+  eco: pass 1   func  setup     18.5 ps, hold and removal      6.8 ps
+  eco: pass 1   shift setup   1039.1 ps, hold and removal      5.6 ps
+  eco: pass 1   slew 4, capacitance 0 violations
+  [INFO FLW-0934] eco route: window 1 session took 33.6 s
+  [INFO FLW-0934] eco route: window 2 session took 10.8 s
+  [INFO FLW-0934] eco route: window 3 session took 23.0 s
+  eco: pass 2   func  setup     18.5 ps, hold and removal      4.6 ps
+  eco: pass 2   shift setup   1039.1 ps, hold and removal      5.4 ps
+  eco: pass 2   slew 0, capacitance 0 violations
+
+Release 1.1 left its ECO at +9.9 ps of setup and +2.5 ps of hold at sign-off.
+These are the ECO's own figures, and only the sign-off command's count.
