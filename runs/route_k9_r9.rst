@@ -88,3 +88,22 @@ The ECO stage extracts the routed database with the kit's rules and times both m
 
 Release 1.1 left its ECO at +9.9 ps of setup and +2.5 ps of hold at sign-off.
 These are the ECO's own figures, and only the sign-off command's count.
+
+Broadcast hops
+--------------
+
+The hops that the shared line adds, and those into and out of the normalizer, timed on the final database with the flow's extracted parasitics (``6_final.spef``), propagated clocks and the SS libraries (worst setup, by a timing run of our own):
+
+==================================================  ==========
+hop                                                 setup
+==================================================  ==========
+track bus to the lanes' ``in_z0``                   +0.781 ns
+line to ``product_z0``                              +0.708 ns
+line to ``product_pt``                              +0.631 ns
+line to ``argument_shift``                          +0.794 ns
+line to ``combine_first``, ``combine_last``         +0.753 ns
+lanes' g to the normalizer                          +0.975 ns
+normalizer's y and h to the lanes                   +0.541 ns
+==================================================  ==========
+
+Every hop ends in a register, and none is near the block's worst path. The normalizer's registers centre at (86.2, 168.5).
