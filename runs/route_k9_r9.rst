@@ -107,3 +107,27 @@ normalizer's y and h to the lanes                   +0.541 ns
 ==================================================  ==========
 
 Every hop ends in a register, and none is near the block's worst path. The normalizer's registers centre at (86.2, 168.5).
+
+Sign-off timing
+---------------
+
+``signoff run signoff/mvf_fitter.toml --only slack,clocks,electrical`` on the final database (PARTIAL, all three groups passed)::
+
+  PASS  electrical   13 of 13 items passed, 313 s
+  PASS  slack        45 of 45 items passed, 313 s
+  PASS  clocks       16 of 16 items passed, 542 s
+  figures: period_ns=1.176 setup_slack_ns=0.018452 hold_slack_ns=0.006367
+
+==================================  ==================  ==================
+figure                              route-k9-r7         route-k9-r9
+==================================  ==================  ==================
+setup, func, SS                     +9.9 ps             +18.5 ps
+setup, func, TT and FF              +260, +344 ps       +265, +340 ps
+setup, shift, SS                    +914 ps             +910 ps
+hold, worst of both modes (FF)      +2.5 ps             +6.4 ps
+hold, func, FF                      not read            +6.9 ps
+clock slew at TT                    50.0 ps             53.4 ps
+port-register skew                  7.6 ps, 12.6 ps     14.0 ps (worst)
+==================================  ==================  ==================
+
+Both margins are wider than those of release 1.1, so the pT sum in blocks leaves the position sum's 40-bit chain and the other stages with room that release 1.1 did not have.
