@@ -131,3 +131,36 @@ port-register skew                  7.6 ps, 12.6 ps     14.0 ps (worst)
 ==================================  ==================  ==================
 
 Both margins are wider than those of release 1.1, so the pT sum in blocks leaves the position sum's 40-bit chain and the other stages with room that release 1.1 did not have.
+
+Whole sign-off run
+------------------
+
+``make signoff`` on the final database ran the whole sign-off command and every own check. The command passed 28 checks and failed one::
+
+  FAIL  record       10 of 17 items passed, 0 s
+        fail cell_area_um2: 17771, recorded as 20376 (within 408)
+        fail die_area_um2: 62338, recorded as 67900 (within 1.36e+03)
+        fail power_mw: 70.41, recorded as 80.062 (within 1.6)
+        fail synth_cells: 1.1417e+05, recorded as 1.2198e+05 (within 2.44e+03)
+  SIGNOFF FAIL mvf_fitter (not signed off): 28 passed; failed: record; ...
+
+The recorded figures were those of release 1.1, and each miss is a reduction that this release sets out to make (core area, timed endpoints and wire length missed the same way).
+A second run with ``--record`` wrote this run's figures to ``runs/signoff.csv``::
+
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mvf_fitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks: ``check_vt`` PASS (no SLVT, LVT 38.8% without filler, decap and taps), ``check_floorplan`` PASS (48.9% of the L, 12 chains of 1,203 to 1,204 flops, empty notch), the clock report (clk_core 0.433 ns mean late arrival, port registers within 15.7 ps), ``SCAN_SHIFT PASS`` through all 12 chains and ``RESET_XSIM PASS``.
+
+===============================  ==================  ==================
+figure                           route-k9-r7         route-k9-r9
+===============================  ==================  ==================
+power on the workload at SS      80.1 mW             70.4 mW
+static IR drop, VDD and VSS      2.38%, 2.65%        2.37%, 2.63%
+DRC, LVS, router violations      0, clean, 0         0, clean, 0
+cell area (sign-off)             20,376 um2          17,771 um2
+die area                         67,900 um2          62,338 um2
+===============================  ==================  ==================
+
+The worst IR point is still at weight A, bank 1 (39.17, 22.94), so the two VSS bumps that the smaller outline lost lay too far east to matter.
+Not run here: ``make views``, ``make reports`` and ``signoff run --release``, which belong to the release run.
