@@ -44,8 +44,14 @@ chains asked    result
 30,000          stops: ``only 19032 scan cells``
 ==============  ==========================================================================
 
-The check that the finished chains differ by at most one cell has not been seen to fire.
-The chain lengths are computed evenly before the cells are assigned, so no input to the stitching reaches it, and it guards only against a fault in the stitching itself.
+The check that the finished chains differ by at most one cell guards only against a fault in the stitching itself, because the chain lengths are computed evenly before the cells are assigned and no database can reach it.
+It was seen to fire on a faulty copy of the script instead, with two lines added after the length computation that move two cells from chain 2 to chain 1.
+Both copies were run on the database of run ``route-k9-r9`` before global placement (``3_2_place_iop.odb``, 14,442 scan cells)::
+
+  flow/scan_stitch.tcl        scan_stitch: 14442 scan cells in 12 chains of 1203 to 1204, 637 clk_rx cells in chain 0 behind one lockup latch
+  faulty copy                 Error: run.tcl, 2 scan_stitch: chains from 1201 to 1206 cells
+
+The faulty copy stopped the session with status 1.
 
 Not checked
 -----------
