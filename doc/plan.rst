@@ -254,7 +254,7 @@ The eight SRAM clock pins are taken off before the tree is built and joined afte
 
 A BUFx16f sits at the ``clk_core`` port. The tree builder puts its root buffers at the middle of the tree, and without it the port drove 34 fF of wire to them, with 149 ps of delay and 327 ps of slew at SS against the library's 320 ps. That delay lies on no pin of the tree, so the common-path credit could not take back its 5% derates. The buffer took the mean register arrival at SS from 568 to 489 ps at the placement estimate (run ``route-k9-r6-skew``).
 
-``clk_core`` has 73 clock gates, and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
+``clk_core`` has 82 clock gates (73 in release 1.1, and one for each lane's pT sum blocks), and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
 ``flow/clock_balance.tcl`` therefore moves each gate after the tree is built. A gate whose registers are late on average takes its clock from an earlier net of the register tree within 80 um, and an early gate gets buffers in front of it, until the mean arrival at its registers is within 8 ps of the ungated registers' mean.
 Sign-off holds every clock pin to 60 ps of slew at TT, a corner that the flow does not time. Run ``route-k9-r5`` had 69.6 ps on 4 pins of one lane 0 leaf.
 The tree builder's own clustering (10 sinks within 50 um) left leaves up to 45 um long, whose slew is mostly wire, so that the TT figure is about 0.93 of the SS one (run ``route-k9-r6``, placement estimate). Leaves are therefore kept within 30 um (``CTS_CLUSTER_DIAMETER``).
