@@ -3,60 +3,43 @@ mvf_fitter integration notes
 
 The block is the multi-vertex fitter of one Level-1 track trigger processor, built flat on ASAP7 without SLVT cells.
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
-It holds eight SRAM macros and 150,911 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
+It holds eight SRAM macros and 133,703 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-The figures here come from run ``route-k9-r7`` and from the whole sign-off run on its final database (flow inputs of commit 2744848), unless another run is named.
-Release 1.1 is commit 008505a. Its release run from a clean checkout, ``release-008505a``, rebuilt the same database: the same final netlist, the same GDS apart from date stamps, and the same sign-off figures.
-Run ``route-k9-r7`` took its placement from run ``route-k9-r6-skew`` (same inputs) and was rebuilt from the clock tree on, so the outline, pins, macros and register positions named below for ``route-k9-r6-skew`` are those of ``route-k9-r7`` too.
-The whole sign-off run with the figures recorded ended SIGNOFF PASS, and so did the run with the release bars. The open limits that are not sign-off items are listed under Known limits below.
+These notes describe release 2.0, commit d739149.
+The figures come from its release run ``release-d739149``, one ``make signoff`` from a clean checkout of that commit, and from the whole sign-off run in it, unless another run is named.
+The release run rebuilt the database of run ``route-k9-r9`` (the same final netlist, and the same GDS apart from date stamps), so positions given for ``route-k9-r9`` hold for the release.
+The whole sign-off run ended SIGNOFF PASS, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
-Outline of release 2.0
-----------------------
-
-Release 2.0, which is being closed on the main line and is not yet signed off, carries the track's attributes once for all lanes and moves the outline once, to a fixed standard-cell area of 18,390 um2 (the specification, section Floorplan).
-Its box is 305.802 by 203.85 um (62,338 um2 against 67,900), and the notch runs from (122.31, 102.06) to the box's northeast corner, 183.492 by 101.79 um (30.0% of the box).
-The outline is the polygon (0, 0), (305.802, 0), (305.802, 102.06), (122.31, 102.06), (122.31, 203.85), (0, 203.85).
-Pins, macros and straps keep their rules and move with the edges. From the floorplan of run ``route-k9-r9``:
-
-=====================  ========================================================
-item                   position
-=====================  ========================================================
-weight store           the same six macros at the same places along the south edge
-track T0, T1           18.252, 88.560 (R0) and 18.252, 130.680 (MX)
-west pins, M4          ``clk_rx`` at y = 98.940, ``rst_rx_n``, ``rx_valid``, ``rx_data`` up to y = 162.300
-south pins, M5         ``out_valid`` at x = 198.156, ``out_data`` 199.116 to 259.596, ``out_ready`` at 260.556
-north pins, M5         ``scan_in`` from x = 93.228, ``scan_out``, ``test_mode``, ``scan_en``, ``rst_core_n``, ``clk_core`` at 119.148
-=====================  ========================================================
-
-The IR check feeds 16 VDD and 14 VSS bumps in the smaller L, since two VSS bumps at x = 300 no longer fit (``signoff/power_sources.toml``).
-The sections below describe release 1.1, whose figures hold until release 2.0 is signed off.
+Release 2.0 has the ports, function and port cycles of release 1.1 (commit 008505a) on a smaller outline, so the chip's floorplan has to take the new footprint, pins and supply straps.
 
 Outline
 -------
 
 The die origin (0, 0) is the lower-left corner of the bounding box, and all coordinates are in um from it.
-The floorplan script derives the outline by the rule in the specification, section Floorplan, from a fixed standard-cell area of 20,336 um2, so that a new synthesis does not move it.
-On run ``route-k9-r6-skew`` it gave a box of 319.14 by 212.76 um, and the notch is its northeast 0.6 W by 0.5 H, 191.484 by 106.38 um (30.0% of the box).
-The outline is the polygon (0, 0), (319.14, 0), (319.14, 106.38), (127.656, 106.38), (127.656, 212.76), (0, 212.76).
+The floorplan script derives the outline by the rule in the specification, section Floorplan, from a fixed standard-cell area of 18,390 um2, so that a new synthesis does not move it.
+The box is 305.802 by 203.85 um (62,338 um2, 67,900 in release 1.1), and the notch is its northeast 0.6 W by 0.5 H, 183.492 by 101.79 um (30.0% of the box).
+The outline is the polygon (0, 0), (305.802, 0), (305.802, 102.06), (122.31, 102.06), (122.31, 203.85), (0, 203.85).
 
 =====================  ==================  ==================
 area                   lower left          upper right
 =====================  ==================  ==================
-box (die)              0, 0                319.14, 212.76
-notch                  127.656, 106.38     319.14, 212.76
-core box               1.08, 1.08          318.06, 211.68
+box (die)              0, 0                305.802, 203.85
+notch                  122.31, 102.06      305.802, 203.85
+core box               1.08, 1.08          304.722, 202.77
 =====================  ==================  ==================
 
-The core has 780 rows of 0.27 um. Rows at and above y = 105.30 end at x = 126.576, one margin short of the notch.
-Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of run ``route-k9-r7`` found no instance, row, pin, wire, via or supply shape inside it.
-The standard cells with taps take 20,546 um2 on that run, 50.5% of the L.
+The core has 747 rows of 0.27 um. Rows at and above y = 100.98 end at x = 121.23, one margin short of the notch.
+Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of the release run found no instance, row, pin, wire, via or supply shape inside it.
+The standard cells with taps take 17,936 um2, and with the macros 48.9% of the L.
 
 We call the part of the L north of the notch's south edge the north column, and the part east of its west edge the east arm.
 
 - The weight store stands along the south edge in the southwest, as three mirrored pairs from x = 1.08 to 102.81 and y = 2.16 to 44.16.
-- The track store is a stacked pair on the west edge, and the FIFO sits in the 17.2 um channel between it and the west pins.
-- On run ``route-k9-r6-skew`` the registers of lanes 0 to 3 are centred west of the notch (x = 63 to 80, y = 81 to 124), and those of lanes 4 to 8 in the east arm. The output unit sits at the south edge by its pins.
+- The track store is a stacked pair on the west edge, and the FIFO sits in the channel between it and the west pins.
+- The registers of lanes 0 to 3 are centred west of the notch (x = 50 to 101, y = 99 to 117), and those of lanes 4 to 8 in the east arm (x = 166 to 236, y = 63 to 84).
+- The shared delay line of the track's attributes is centred at (93, 70), south of the inner corner, and the normalizer at (86, 169) in the north column.
+- The output unit sits at the south edge by its pins.
 
 ===========================  =================  ===============  ===========
 macro                        master             lower left       orientation
@@ -67,11 +50,12 @@ weight A, bank 1             fakeram7_256x32    34.992, 2.160    MY
 weight B, bank 1             fakeram7_256x32    60.534, 2.160    R0
 weight A, bank 2             fakeram7_256x32    68.904, 2.160    MY
 weight B, bank 2             fakeram7_256x32    94.446, 2.160    R0
-track T0                     fakeram7_256x34    18.252, 92.880   R0
-track T1                     fakeram7_256x34    18.252, 135.000  MX
+track T0                     fakeram7_256x34    18.252, 88.560   R0
+track T1                     fakeram7_256x34    18.252, 130.680  MX
 ===========================  =================  ===============  ===========
 
 The instances are ``u_weight_store.g_buffer[n].g_bank[b].u_sram.u_macro`` and ``u_track_store.g_buffer[n].u_sram.u_macro``, with n = 0 for A and T0 and n = 1 for B and T1.
+Against release 1.1 the weight store is where it was, and the track store is 4.32 um lower.
 
 Pins
 ----
@@ -79,18 +63,18 @@ Pins
 The signal pins sit on the die edge and on routing tracks, 0.96 um (20 tracks) apart.
 A pin is 0.024 um wide and reaches 0.192 um into the block.
 Within a group the order below runs from south to north on the west edge and from west to east on the others.
-The centres are those of the LEF of run ``route-k9-r6-skew``.
+The centres are those of the LEF of the release run.
 
 =====  =====  ==================================================================  ======================
 edge   layer  pins in order                                                       centres
 =====  =====  ==================================================================  ======================
-west   M4     ``clk_rx``, ``rst_rx_n``, ``rx_valid``, ``rx_data[0]`` to ``[63]``  y = 103.260 to 166.620
-south  M5     ``out_valid``, ``out_data[0]`` to ``[63]``, ``out_ready``           x = 208.140 to 270.540
-north  M5     ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``,            x = 98.604 to 124.524
+west   M4     ``clk_rx``, ``rst_rx_n``, ``rx_valid``, ``rx_data[0]`` to ``[63]``  y = 98.940 to 162.300
+south  M5     ``out_valid``, ``out_data[0]`` to ``[63]``, ``out_ready``           x = 198.156 to 260.556
+north  M5     ``scan_in[0]`` to ``[11]``, ``scan_out[0]`` to ``[11]``,            x = 93.228 to 119.148
               ``test_mode``, ``scan_en``, ``rst_core_n``, ``clk_core``
 =====  =====  ==================================================================  ======================
 
-``clk_rx`` is at (0, 103.260) and ``clk_core`` at (124.524, 212.760), 3.132 um west of the notch.
+``clk_rx`` is at (0, 98.940) and ``clk_core`` at (119.148, 203.85), 3.162 um west of the notch.
 The east edge and both notch edges have no pins. Signals use M2 to M7 inside the block, and no signal runs on M8 or M9.
 
 Supply
@@ -98,50 +82,50 @@ Supply
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V in the SS corner, with no second domain and no power switch.
 Its supply pins are the M9 straps, which run north to south, and the M8 straps, which run east to west.
-On both layers each rail has a 1.6 um strap every 5.4 um, VDD and VSS alternating 1.1 um apart, and the LEF lists each strap (58 on M9 and 39 on M8 for each rail).
+On both layers each rail has a 1.6 um strap every 5.4 um, VDD and VSS alternating 1.1 um apart. The LEF lists each strap, 55 VDD and 56 VSS straps on M9 and 37 of each on M8.
 They stop short of the notch. The rest of the grid (M7, M6 and M5 straps and the M1 and M2 rails) is given in the specification, section Power grid.
-The grid script draws the M8 and M9 straps at this width, within the technology's 2.0 um maximum width and 1.0 um wide-metal spacing, and no later stage changes them. The GDS of run ``route-k9-r6-skew`` carries them as drawn.
+The grid script draws the M8 and M9 straps at this width, within the technology's 2.0 um maximum width and 1.0 um wide-metal spacing, and no later stage changes them.
 
 The specification allows a static drop of 3% of each rail (18.9 mV) at SS, with 3 mW for each SRAM. This is the block's own share, and the chip's drop from its supply to the feed points adds to it.
-Our IR check feeds each rail at fixed points on M9 under a bump array that we assumed above the block:
+Our IR check feeds each rail at fixed points on M9 under a bump array that we assumed above the block (``signoff/power_sources.toml``, written by ``make power-sources``):
 
 - bump rows 50 um apart at y = 20, 70, 120 and 170,
 - VDD bumps at x = 25 + 50 k and VSS bumps at x = 50 + 50 k, each pad 16 um square,
-- no bump whose pad reaches into the notch, which leaves 16 bumps on each rail,
-- under each pad, every M9 strap of the rail fed at three points 6 um apart (162 points on each rail).
+- no bump whose pad reaches into the notch or past the east edge, which leaves 16 VDD and 14 VSS bumps,
+- under each pad, every M9 strap of the rail fed at three points 6 um apart (162 points on VDD, 138 on VSS).
 
-The static drop in the sign-off run of ``route-k9-r7`` is worst at weight A, bank 1 (``u_weight_store.g_buffer[0].g_bank[1].u_sram.u_macro``) on both rails:
+The static drop in the sign-off run is worst at weight A, bank 1 (``u_weight_store.g_buffer[0].g_bank[1].u_sram.u_macro``) on both rails:
 
 =====  ===================  ======  ===========================
 rail   drop at SS           limit   worst point
 =====  ===================  ======  ===========================
-VDD    2.38% (15.0 mV)      3%      (39.17, 23.33)
-VSS    2.65% (16.7 mV)      3%      (39.17, 22.94)
+VDD    2.37% (14.9 mV)      3%      (39.17, 23.33)
+VSS    2.63% (16.6 mV)      3%      (39.17, 22.94)
 =====  ===================  ======  ===========================
 
 If the chip feeds the block through other bumps, these figures do not hold, and the IR check has to be run again on the chip's feed points.
 Dynamic drop was not measured.
-Power on the sustained workload of the testbench (``test=workload``) is 80.1 mW at SS on run ``route-k9-r7``. Its activity comes from a simulation without cell delays, so glitch power is not included.
+Power on the sustained workload of the testbench (``test=workload``) is 70.4 mW at SS, of which 43.4 mW is counted in the SRAMs. Its activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
 ------
 
-The figures in this table are the sign-off figures of run ``route-k9-r7`` with extracted parasitics.
+The figures in this table are the sign-off figures with extracted parasitics.
 
 ============  =========  ========  =======================  ======================  ==========================
 clock         frequency  period    uncertainty              mean arrival SS/TT/FF   port registers at SS
 ============  =========  ========  =======================  ======================  ==========================
-``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.423/0.323/0.265 ns    within 7.6 ps (limit 58.8)
-``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.165/0.119/0.093 ns    within 12.6 ps (limit 200)
+``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.405/0.302/0.243 ns    within 11.2 ps (limit 58.8)
+``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.158/0.115/0.090 ns    within 12.7 ps (limit 200)
 ============  =========  ========  =======================  ======================  ==========================
 
 The mean arrival is each register's clock latency, midway between early and late, averaged over the clock's registers without the clock gates and macros.
 The last column gives how far the registers on port paths lie from that mean.
-Our clock report, which takes the late arrival alone, reads 0.452 and 0.179 ns at SS on the same database, with the port registers within 9.2 and 15.7 ps of it.
+Our clock report, which takes the late arrival alone, reads 0.433 and 0.172 ns at SS on the same database, with the port registers within 11.4 and 15.7 ps of it.
 
 The two clocks are asynchronous in mission mode and need no phase or frequency relation. No port belongs to both clocks, and the chip times no path between them at the boundary.
 Inside, they meet only at the FIFO, whose Gray pointers cross through two-flop synchronizers, and at the reset handshake.
-``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers, and the 73 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built.
+``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers (2,562 in all), and the 82 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built. ``clk_rx`` has 8 clock gates.
 
 Resets
 ------
@@ -184,37 +168,37 @@ ports                             clock         budget
 In the shift mode (``shift``) both clocks have a 10 ns period and ``test_mode`` and ``scan_en`` are held at 1.
 The inputs get 4.0 ns max and 0 min, ``rx_valid`` and ``rx_data`` on ``clk_rx`` and all others on ``clk_core``, the resets included. The outputs get 4.0 ns max and 0 min on ``clk_core``.
 
-The worst slack of each port group in mission mode on run ``route-k9-r7`` (ns, setup at SS and hold at FF):
+The worst slack of each port group in mission mode (ns, setup at SS and hold at FF, from ``make reports``):
 
 =========================  ==========  ==========
 ports                      setup       hold
 =========================  ==========  ==========
-``rx_valid``               +1.901      +0.028
-``rx_data``                +1.892      +0.007
-``out_ready``              +0.113      +0.013
-``out_valid``              +0.301      +0.063
-``out_data``               +0.414      +0.048
-``scan_in``                +0.932      not checked
-``rst_core_n``             +0.854      not checked
+``rx_valid``               +1.918      +0.023
+``rx_data``                +1.899      +0.010
+``out_ready``              +0.131      +0.021
+``out_valid``              +0.259      +0.075
+``out_data``               +0.456      +0.041
+``scan_in``                +0.929      not checked
+``rst_core_n``             +0.822      not checked
 =========================  ==========  ==========
 
-The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views of that run is (ps, rise and fall):
+The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise and fall):
 
 ======  ================  ================
 view    smallest load     5 fF
 ======  ================  ================
-SS      537.4, 537.7      549.8, 548.2
-TT      400.7, 401.3      408.5, 408.2
-FF      322.8, 323.3      328.1, 328.3
+SS      509.3, 509.9      521.7, 520.4
+TT      372.0, 372.5      379.8, 379.5
+FF      293.6, 294.1      298.9, 299.1
 ======  ================  ================
 
 Scan test
 ---------
 
-All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,586 flops each (19,032 in all), and one load takes 1,586 shift cycles.
+All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,203 or 1,204 flops (14,442 in all), and one load takes 1,204 shift cycles.
 The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain. No chain file is handed off, and the chains are traced from the netlist.
-The scan shift simulation of run ``route-k9-r7`` passes through all 12 chains.
-The 637 ``clk_rx`` flops sit at the head of one chain, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10`` in chain 10. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
+The scan shift simulation of the release run passes through all 12 chains.
+The 637 ``clk_rx`` flops sit at the head of chain 10, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10``. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
 
 To shift, the chip must:
 
@@ -224,13 +208,13 @@ To shift, the chip must:
 - run both clocks at 100 MHz from one source, in phase at the pins.
 
 ``scan_out`` is ANDed with ``test_mode`` and is 0 in mission mode.
-On run ``route-k9-r7`` the shift mode has +0.914 ns of setup at SS, +0.003 ns of hold and +0.016 ns of removal at FF.
+The shift mode has +0.910 ns of setup at SS, +0.007 ns of hold and +0.006 ns of removal at FF.
 The capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no constraint mode of its own.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of run ``route-k9-r7``:
+``make views`` writes the views from the final database:
 
 =================  ===================================================================
 view               files
@@ -249,47 +233,45 @@ The shift mode is timed at chip level on the netlist and SPEF with the shift SDC
 Both SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off installation for the mean arrival, and expect ``clock_tree_built`` to be set once the trees are in. They stop the session if a pin pattern of theirs matches nothing.
 The SRAM macros have typical Liberty views only, which we use at all corners with a 10% derate instead of 5%.
 
-The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 319.14 BY 212.76`` from the origin (0, 0), the signal pins as placed above, and ``VDD`` and ``VSS`` as the M8 and M9 straps.
+The LEF gives the block as ``CLASS BLOCK`` with ``SIZE 305.802 BY 203.85`` from the origin (0, 0), the signal pins as placed above, and ``VDD`` and ``VSS`` as the M8 and M9 straps.
 A LEF macro is a rectangle, so the L is carried by the obstructions. OpenROAD writes the abstract with one obstruction over the whole box on each occupied layer, and the views target clips every one of them to the L (``flow/lef_outline.py``).
-In the LEF of run ``route-k9-r7`` each layer from M1 to M9, and each implant layer, is obstructed by the same two rectangles, (0, 0) to (319.14, 106.38) and (0, 106.38) to (127.656, 212.76), and an ``OVERLAP`` obstruction of those two rectangles gives the true outline. The notch is free on every layer.
+Each layer from M1 to M9, and each implant layer, is obstructed by the same two rectangles, (0, 0) to (305.802, 102.06) and (0, 102.06) to (122.31, 203.85), and an ``OVERLAP`` obstruction of those two rectangles gives the true outline. The notch is free on every layer.
 
-``make check-views`` passed on these views. It found:
+``make check-views`` passed on the views of the release run. It found:
 
 - the LEF's 163 pins in each Liberty view, with equal directions, and its 161 signal pins in the netlist,
-- the L on ``OVERLAP``, with the notch from x = 127.656, y = 106.38 (30.0% of the box),
+- the L on ``OVERLAP``, with the notch from x = 122.31, y = 102.06 (30.0% of the box),
 - two obstruction rectangles on each of M1 to M7 that cover the L and leave the notch free,
-- 97 supply shapes on M8 and M9 for each of ``VDD`` and ``VSS``,
+- 92 supply shapes on M8 and M9 for ``VDD`` and 93 for ``VSS``,
 - every signal pin on a box edge outside the notch (28 north, 66 south, 67 west).
 
 Known limits
 ------------
 
-Nothing fails in the whole sign-off run of ``route-k9-r7``. The items below are limits of the block or of its checks that are not sign-off failures.
+Nothing fails in the whole sign-off run of the release. The items below are limits of the block or of its checks that are not sign-off failures.
 
 ======================  =======================================================  ====================================================
 item                    figure                                                   notes
 ======================  =======================================================  ====================================================
-setup margin            +9.9 ps at SS in func, ``g_lane[5].u_lane.sum_z[2]``     0.8% of the period. The lanes' z products were
-                        to ``sum_z[39]``                                         the worst paths of the runs before, and the top
-                                                                                 partial product now has a later capture clock.
-                                                                                 TT and FF have +0.260 and +0.344 ns
-hold margin             +2.5 ps at FF, ``g_lane[7].u_lane.z_product[32]`` to     the hold repair before routing keeps 5 ps, and
-                        ``sum_z[32]``                                            the timing ECO 3 ps, on their own estimates
-cell count              121,978 cells after synthesis, against about 50,000      at K = 9, and 150,911 in the hand-off netlist.
-                        in the specification                                     The sign-off size check passes (115,080 without
-                                                                                 buffers and ties, at most 150,000)
-normalizer placement    registers centred at (97, 177) in the north column       about 70 um north and 30 um west of the inner
-                        (run ``route-k9-r6-skew``, the same placement)           corner of the L. Every path through it meets
-                                                                                 setup
-DRC and LVS coverage    the DRC deck ran on 141 of the die's 704 windows         both checks take the SRAMs as their LEF pins, and
+setup margin            +18.5 ps at SS in func, from                             1.6% of the period. TT and FF have +0.265 and
+                        ``g_lane[0].u_lane.g_pipe[1]``                           +0.340 ns
+                        to ``weight_part_1[19]``
+hold margin             +6.4 ps at FF in shift, +6.9 ps in func                  the hold repair before routing keeps 5 ps, and
+                                                                                 the timing ECO 3 ps, on their own estimates
+cell count              114,167 cells after synthesis, against about 50,000      at K = 9, and 133,703 in the hand-off netlist.
+                        in the specification                                     The sign-off size check passes
+normalizer placement    registers centred at (86, 169) in the north column       about 67 um north and 36 um west of the inner
+                                                                                 corner of the L. Every path through it has more
+                                                                                 than 0.5 ns of setup
+DRC and LVS coverage    the DRC deck ran on 131 of the die's 651 windows         both checks take the SRAMs as their LEF pins, and
                                                                                  LVS traces the metal to the cells' pins without
                                                                                  device extraction, since the kit has no LVS deck.
                                                                                  The chip's DRC and LVS cover the rest
-routing memory          45.8 GB of the build machine's 47 GB on 7 threads,       above the 40 GB aimed at, whatever the thread
-                        1 h 33 min (run ``route-k9-r7``)                         count. It limits a rebuild of the block, not the
+routing memory          43.6 GB (41.6 GiB) of the machine's 47 GiB on 7          above the 40 GB aimed at. It is the router's own
+                        threads, 1 h 17 min                                      data, and limits a rebuild of the block, not the
                                                                                  views
 SRAM models             typical Liberty only                                     paths through the macros, power and IR drop are
                                                                                  estimates
 ======================  =======================================================  ====================================================
 
-The run record "Late capture of the top partial products and split clock leaves" gives the closure changes of ``route-k9-r7`` and its sign-off figures.
+The run record "pT sum in blocks" gives the closure of ``route-k9-r9`` and its sign-off figures, and the release run's record gives each stage's time and memory.

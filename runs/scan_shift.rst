@@ -14,6 +14,7 @@ netlist                                                    chains               
 placed netlist of ``place-k9-booth`` (19,061 scan flops)   12 of 1,588 to 1,589 flops  SCAN_SHIFT PASS        81 s
 the same, every cell simulated (``--full``)                12 of 1,588 to 1,589 flops  same trace             793 s
 netlist after the tree of ``route-k9-r4`` (19,032 flops)   12 of 1,586 flops           SCAN_SHIFT PASS        130 s
+final netlist of ``release-d739149`` (14,442 flops)        12 of 1,203 to 1,204 flops  SCAN_SHIFT PASS        28 s
 =========================================================  ==========================  =====================  ======
 
 Seen to fail
@@ -57,4 +58,3 @@ Not checked
 -----------
 
 The simulation has no delays, so it checks connection, order, polarity and the enables, not shift timing; the lockup latch is checked for its function only.
-The final netlist does not exist yet.

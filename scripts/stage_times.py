@@ -42,14 +42,14 @@ def main():
         rows.append((name[:-len(".log")], sum(step[0] for step in steps), max(step[1] for step in steps)))
 
     width = max(len(name) for name in [row[0] for row in rows] + ["all steps"])
-    rule = "%s  ========  =========" % ("=" * width)
+    rule = "%s  ========  ==========" % ("=" * width)
     print(rule)
-    print("%-*s  time      peak (GB)" % (width, "step"))
+    print("%-*s  time      peak (GiB)" % (width, "step"))
     print(rule)
     for name, elapsed, peak in rows:
-        print("%-*s  %s  %9.1f" % (width, name, clock(elapsed), peak))
+        print("%-*s  %s  %10.1f" % (width, name, clock(elapsed), peak))
     print(rule)
-    print("%-*s  %s  %9.1f" % (width, "all steps", clock(sum(row[1] for row in rows)), max(row[2] for row in rows)))
+    print("%-*s  %s  %10.1f" % (width, "all steps", clock(sum(row[1] for row in rows)), max(row[2] for row in rows)))
     print(rule)
 
     # A step that stopped or still runs has no timing line, and the sum would hide it.
