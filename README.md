@@ -81,7 +81,7 @@ Closed in release 2.0:
 Open:
 
 - detailed routing peaks at 43.6 GB (41.6 GiB of the machine's 47 GiB) on 7 threads in the release run, 1 h 17 min, above the 40 GB aimed at. The memory is the router's own live data, and no allocator setting on this machine lowers it, so nothing else can run beside the stage.
-- CI took 22 min 13 s when commit d739149 landed, and 25 min 14 s on a clean clone of commit 98a3660 with an empty HOME while global and detailed routing ran beside it, over the 20 minutes aimed at. Most of it is the flow from synthesis to the legal placement (20 min 42 s in the release run). The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
+- CI takes about the 20 minutes aimed at, and not always less: 19 min 34 s on a clean clone of commit 3f42833 with an empty HOME and nothing beside it, and 22 min 13 s when commit d739149 landed. Most of it is the flow from synthesis to the legal placement (20 min 42 s in the release run). The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
 - the cell count is about 114,000 after synthesis against the planned 50,000, at K = 9.
 
 ## Building and testing
