@@ -42,9 +42,9 @@ ORFS_DRT = $(ORFS_CALL) NUM_CORES=$(DRT_CORES)
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk
 SDC_INPUTS = constraints/mvf_fitter_func.sdc
-PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl flow/pre_place_repair.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/pre_resize.tcl flow/scan_enable_tree.tcl flow/pre_place_repair.tcl
 CTS_INPUTS = flow/tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl
-ROUTE_INPUTS = $(SDC_INPUTS) constraints/mvf_fitter_shift.sdc flow/route.mk flow/post_grt.tcl
+ROUTE_INPUTS = $(SDC_INPUTS) constraints/mvf_fitter_shift.sdc constraints/mvf_fitter_capture.sdc flow/route.mk flow/post_grt.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/supply_rc.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/platform_setup.py flow/floorplan.mk flow/floorplan.py \
@@ -60,7 +60,7 @@ define checksum
 endef
 
 .PHONY: all synth floorplan gplace dplace place cts grt route eco final signoff early own-checks check-vt-final check-floorplan-routed \
-	clock-report scan-shift formal power-sources views check-views reports stage-times ci ci-function ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
+	clock-report scan-shift scan-capture scan-en-report formal power-sources views check-views reports stage-times ci ci-function ci-flow check-vt check-floorplan place-timing reset-xsim clean FORCE
 all: place
 
 # LIBRARY SET-UP
@@ -210,7 +210,8 @@ final: $(STAMPS)/final.done
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own, since with several
-# corners loaded the fast view would get the slow corner's delays.
+# corners loaded the fast view would get the slow corner's delays. The
+# capture views carry the scan_en checks, which mission mode holds at 0.
 VIEWS := build/views
 
 views: $(STAMPS)/final.done $(WORK)/platform.mk
@@ -219,16 +220,23 @@ views: $(STAMPS)/final.done $(WORK)/platform.mk
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mvf_fitter.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/mvf_fitter.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mvf_fitter.spef
-	cp constraints/mvf_fitter_func.sdc constraints/mvf_fitter_shift.sdc $(VIEWS)/
-	sed '/^set_driving_cell/d' constraints/mvf_fitter_func.sdc > $(VIEWS)/model_func.sdc
+	cp constraints/mvf_fitter_func.sdc constraints/mvf_fitter_shift.sdc constraints/mvf_fitter_capture.sdc $(VIEWS)/
+	for mode in func capture; do \
+		sed '/^set_driving_cell/d' constraints/mvf_fitter_$$mode.sdc > $(VIEWS)/model_$$mode.sdc; \
+	done
+	openroad -python -no_splash -exit flow/scan_chains.py --odb $(RESULTS)/6_final.odb \
+		--output $(VIEWS)/mvf_fitter_scan_chains.txt
 	for view in ss:SLOW tt:TYPICAL ff:FAST; do \
 		corner=$${view%%:*}; list=$${view##*:}_LIB_FILES; \
-		lef=; [ $$corner = ss ] && lef=$(VIEWS)/mvf_fitter_box.lef; \
-		MVF_LIB_FILES="$${!list} $(MACRO_LIBS)" MVF_ODB=$(RESULTS)/6_final.odb \
-		MVF_SPEF=$(RESULTS)/6_final.spef MVF_VIEW_SDC=$(VIEWS)/model_func.sdc \
-		MVF_LIBRARY_NAME=mvf_fitter_$$corner MVF_LIBERTY=$(VIEWS)/mvf_fitter_$$corner.lib MVF_LEF=$$lef \
-		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl \
-			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+		for mode in func capture; do \
+			name=$$corner; [ $$mode = capture ] && name=capture_$$corner; \
+			lef=; [ $$name = ss ] && lef=$(VIEWS)/mvf_fitter_box.lef; \
+			MVF_LIB_FILES="$${!list} $(MACRO_LIBS)" MVF_ODB=$(RESULTS)/6_final.odb \
+			MVF_SPEF=$(RESULTS)/6_final.spef MVF_VIEW_SDC=$(VIEWS)/model_$$mode.sdc \
+			MVF_LIBRARY_NAME=mvf_fitter_$$name MVF_LIBERTY=$(VIEWS)/mvf_fitter_$$name.lib MVF_LEF=$$lef \
+			openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/views.tcl \
+				> $(VIEWS)/views_$$name.log 2>&1 || { tail -20 $(VIEWS)/views_$$name.log; exit 1; }; \
+		done; \
 	done
 	$(PYTHON_EXE) flow/lef_outline.py $(VIEWS)/mvf_fitter_box.lef $(VIEWS)/mvf_fitter.lef --plan $(PLAN_JSON)
 	rm $(VIEWS)/mvf_fitter_box.lef
@@ -314,7 +322,7 @@ power-sources: $(STAMPS)/floorplan.done
 		| grep -E '^(# (VDD|VSS)|sources)'; } > signoff/power_sources.toml
 
 # OWN CHECKS
-own-checks: check-vt-final check-floorplan-routed clock-report scan-shift reset-xsim
+own-checks: check-vt-final check-floorplan-routed clock-report scan-shift scan-capture reset-xsim
 
 check-vt-final: $(STAMPS)/final.done
 	$(PYTHON_EXE) scripts/check_vt.py $(RESULTS)/6_final.odb
@@ -332,8 +340,26 @@ clock-report: $(STAMPS)/final.done
 scan-shift: $(STAMPS)/final.done
 	$(PYTHON_EXE) scripts/scan_shift.py $(RESULTS)/6_final.v build/scan_shift --jobs $(NUM_CORES)
 
+# Each capture clock gets 16 patterns, spread over eight simulations, which
+# run after the layout flow with nothing beside them.
+scan-capture: $(STAMPS)/final.done
+	$(PYTHON_EXE) scripts/scan_capture.py $(RESULTS)/6_final.v build/scan_capture --jobs 8
+
 reset-xsim:
 	sh scripts/reset_xsim.sh
+
+# The scan_en tree in the capture mode at SS and FF, for the run record. It
+# has no prerequisites, so that it never starts a rebuild.
+scan-en-report: $(WORK)/platform.mk
+	mkdir -p $(REPORTS_OUT)
+	for view in ss:SLOW ff:FAST; do \
+		corner=$${view%%:*}; list=$${view##*:}_LIB_FILES; \
+		PROJECT_DIR=$(PROJECT) MVF_LIB_FILES="$${!list}" MVF_ODB=$(RESULTS)/6_final.odb \
+		MVF_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		scripts/scan_en_report.tcl > $(REPORTS_OUT)/scan_en_$$corner.log 2>&1 \
+		|| { tail -20 $(REPORTS_OUT)/scan_en_$$corner.log; exit 1; }; \
+		grep '^scan_en_report' $(REPORTS_OUT)/scan_en_$$corner.log; \
+	done
 
 # Run time and peak memory of every flow step, from the step logs.
 stage-times:

@@ -7,7 +7,7 @@ proc eco_note {text} {
 }
 
 proc eco_summary {label} {
-  foreach mode {func shift} {
+  foreach mode {func shift capture} {
     set setup 1e30
     set hold 1e30
     foreach scene [sta::get_scenes -modes $mode *] {
@@ -39,8 +39,8 @@ proc eco_extract {name} {
 }
 
 # LIBRARIES AND SCENES
-# Both modes at both corners, as in the pass after global routing. Every
-# scene must exist before the layer RC is set.
+# The three sign-off modes at both corners, as in the pass after global
+# routing. Every scene must exist before the layer RC is set.
 set corners $::env(CORNERS)
 foreach corner $corners {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -52,7 +52,8 @@ set block [ord::get_db_block]
 
 set_mode func
 set_mode shift
-foreach mode {func shift} {
+set_mode capture
+foreach mode {func shift capture} {
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
@@ -62,6 +63,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 sta::set_cmd_scene [sta::find_scene shift_[lindex $corners 0]]
 read_sdc -mode shift $::env(MVF_SHIFT_SDC_FILE)
+# The mean-arrival helper refuses an input delay with a reference pin on a
+# port that already has one, because OpenSTA can't replace it. In another
+# mode nothing is replaced, so its record is cleared first.
+set ::clock_arrival::referenced {}
+sta::set_cmd_scene [sta::find_scene capture_[lindex $corners 0]]
+read_sdc -mode capture $::env(MVF_CAPTURE_SDC_FILE)
 sta::set_cmd_scene [sta::find_scene func_[lindex $corners 0]]
 read_sdc -mode func $::env(RESULTS_DIR)/5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)

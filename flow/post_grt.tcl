@@ -1,7 +1,8 @@
 # The flow's global-route stage repairs under the mission constraints only,
 # and its session can neither clear them nor take a second mode once the
-# design is timed. This stage loads its database again with both modes at
-# both corners, so that every repair below is timed in all four scenes.
+# design is timed. This stage loads its database again with the three
+# sign-off modes at both corners, so that every repair below is timed in
+# all six scenes.
 
 proc mvf_slack_report {label scenes} {
   set setup 1e30
@@ -27,6 +28,7 @@ proc mvf_slack_report {label scenes} {
 
 proc mvf_report_all {label} {
   mvf_slack_report "$label shift" [sta::get_scenes -modes shift *]
+  mvf_slack_report "$label capture" [sta::get_scenes -modes capture *]
   mvf_slack_report "$label func" [sta::get_scenes -modes func *]
 }
 
@@ -43,7 +45,8 @@ read_db $::env(RESULTS_DIR)/5_1_grt_func.odb
 
 set_mode func
 set_mode shift
-foreach mode {func shift} {
+set_mode capture
+foreach mode {func shift capture} {
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
@@ -55,9 +58,18 @@ estimate_parasitics -global_routing
 # SDC commands go to the mode of the command scene, whatever read_sdc -mode
 # says. The shift SDC is read first, while no other mode has clocks, so that
 # its port budgets take the same reference registers as in a session alone.
+# The capture SDC follows, and its reference registers are chosen with the
+# shift clocks present, which can move them by a few ps against sign-off's
+# choice in a session of its own.
 set ::clock_tree_built 1
 sta::set_cmd_scene [sta::find_scene shift_[lindex $corners 0]]
 read_sdc -mode shift $::env(MVF_SHIFT_SDC_FILE)
+# The mean-arrival helper refuses an input delay with a reference pin on a
+# port that already has one, because OpenSTA can't replace it. In another
+# mode nothing is replaced, so its record is cleared first.
+set ::clock_arrival::referenced {}
+sta::set_cmd_scene [sta::find_scene capture_[lindex $corners 0]]
+read_sdc -mode capture $::env(MVF_CAPTURE_SDC_FILE)
 sta::set_cmd_scene [sta::find_scene func_[lindex $corners 0]]
 read_sdc -mode func $::env(RESULTS_DIR)/5_1_grt.sdc
 
@@ -112,9 +124,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "post_grt: $hop_count buffers on scan hops"
 
-# HOLD AND REMOVAL IN BOTH MODES
-# Removal on the asynchronous resets counts as a hold endpoint. No buffer is
-# accepted that costs setup in any of the four scenes.
+# HOLD AND REMOVAL IN EVERY MODE
+# Removal on the asynchronous resets counts as a hold endpoint, and in
+# capture the scan_en paths to the SE pins are hold endpoints too. No buffer
+# is accepted that costs setup in any of the six scenes.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -global_routing
@@ -135,6 +148,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 mvf_report_all after
 report_checks -path_delay min -scenes [sta::get_scenes -modes shift *] -group_path_count 1 -format end
+report_checks -path_delay min -scenes [sta::get_scenes -modes capture *] -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -4,3 +4,5 @@
 # keeps repair_design away from them, so the case analysis is lifted for
 # this stage and both nets get buffer trees like any other net.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+source $::env(FLOW_DIR)/scan_enable_tree.tcl

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import collections
+import os
 import re
 import sys
 from pathlib import Path
@@ -13,6 +15,10 @@ SIGNAL_LAYERS = ["M%d" % n for n in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
 CORNERS = ["ss", "tt", "ff"]
 OVERLAP = "OVERLAP"
+MODES = ["func", "shift", "capture"]
+CHAIN_COUNT = 12
+CAPTURE_CLOCKS = ["clk_core", "clk_rx"]
+TIMED_INPUT = "scan_en"            # the input that the capture views must time
 
 failures = []
 
@@ -222,31 +228,388 @@ def interpolate(index, values, load):
 
 
 # VERILOG
-def verilog_ports(path, design):
-    ports = {}
-    inside = False
-    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            stripped = line.strip()
-            if not inside:
-                if re.match(r"module\s+%s\b" % re.escape(design), stripped):
-                    inside = True
+NETLIST_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+
+
+class NetlistError(Exception):
+    pass
+
+
+class Netlist:
+    """Ports, instances and connections of one flat module."""
+
+    def __init__(self, path, design):
+        self.ports = {}
+        self.buses = {}
+        self.instances = []
+        self.alias = {}
+        self.text = Path(path).read_text(errors="replace")
+        found = False
+        statement = []
+        for match in NETLIST_TOKEN.finditer(self.text):
+            token = match.group()
+            if token.startswith(("//", "/*")):
                 continue
-            if stripped.startswith("endmodule"):
+            if not statement and token == "endmodule":
+                if not found:
+                    raise NetlistError("endmodule before module %s" % design)
                 break
-            match = declaration.match(line)
-            if not match:
+            statement.append((token, match.start()))
+            if token == ";":
+                found = self.statement(statement, design, found)
+                statement = []
+        else:
+            raise NetlistError("no endmodule in %s" % path)
+        self.connect()
+
+    def line(self, position):
+        return self.text.count("\n", 0, position) + 1
+
+    def statement(self, tokens, design, found):
+        words = [token for token, _ in tokens]
+        try:
+            if words[0] == "module":
+                if words[1] != design or found:
+                    raise ValueError
+                return True
+            if not found:
+                raise ValueError
+            if words[0] in ("input", "output", "inout", "wire"):
+                self.declaration(words)
+            elif words[0] == "assign":
+                targets, position = self.reference(words, 1)
+                if words[position] != "=":
+                    raise ValueError
+                sources, position = self.reference(words, position + 1)
+                if words[position] != ";" or len(targets) != len(sources) or None in targets:
+                    raise ValueError
+                for target, source in zip(targets, sources):
+                    if source is not None:
+                        self.join(target, source)
+            else:
+                self.instance(words)
+        except (ValueError, IndexError):
+            raise NetlistError("line %d: cannot parse %s" % (self.line(tokens[0][1]), " ".join(words[:8])))
+        return found
+
+    def declaration(self, words):
+        position = 1
+        bits = None
+        if words[position] == "[":
+            high, low = int(words[position + 1]), int(words[position + 3])
+            if words[position + 2] != ":" or words[position + 4] != "]":
+                raise ValueError
+            step = 1 if high >= low else -1
+            bits = list(range(low, high + step, step))
+            position += 5
+        while True:
+            name = identifier(words[position])
+            if words[0] != "wire":
+                for bit in ([None] if bits is None else bits):
+                    self.ports[name if bit is None else "%s[%d]" % (name, bit)] = words[0]
+            if bits is not None:
+                self.buses[name] = bits
+            if words[position + 1] == ";":
+                return
+            if words[position + 1] != ",":
+                raise ValueError
+            position += 2
+
+    def reference(self, words, position):
+        """Net names of one connection and the position after it; None for a constant."""
+        if words[position] == "{":
+            names = []
+            position += 1
+            while True:
+                part, position = self.reference(words, position)
+                names += part
+                if words[position] == "}":
+                    return names, position + 1
+                if words[position] != ",":
+                    raise ValueError
+                position += 1
+        if re.match(r"\d+'", words[position]):
+            return [None], position + 1
+        name = identifier(words[position])
+        position += 1
+        if words[position] == "[":
+            high = int(words[position + 1])
+            if words[position + 2] == "]":
+                return ["%s[%d]" % (name, high)], position + 3
+            low = int(words[position + 3])
+            if words[position + 2] != ":" or words[position + 4] != "]":
+                raise ValueError
+            step = -1 if high >= low else 1
+            return ["%s[%d]" % (name, bit) for bit in range(high, low + step, step)], position + 5
+        if name in self.buses:
+            return ["%s[%d]" % (name, bit) for bit in reversed(self.buses[name])], position
+        return [name], position
+
+    def instance(self, words):
+        master = identifier(words[0])
+        name = identifier(words[1])
+        if words[2] != "(":
+            raise ValueError
+        pins = {}
+        position = 3
+        while words[position] != ")":
+            if words[position] != "." or words[position + 2] != "(":
+                raise ValueError
+            pin = words[position + 1]
+            position += 3
+            nets = []
+            if words[position] != ")":
+                nets, position = self.reference(words, position)
+            if words[position] != ")":
+                raise ValueError
+            pins[pin] = nets
+            position += 1
+            if words[position] == ",":
+                position += 1
+        if words[position + 1] != ";":
+            raise ValueError
+        self.instances.append((master, name, pins))
+
+    def canonical(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def join(self, first, second):
+        first, second = self.canonical(first), self.canonical(second)
+        if first != second:
+            self.alias[second] = first
+
+    def connect(self):
+        self.loads = {}
+        self.drivers = {}
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.drivers.setdefault(self.canonical(port), []).append(("port", port, None))
+        for index, (master, name, pins) in enumerate(self.instances):
+            for pin, nets in pins.items():
+                table = self.drivers if pin in OUTPUT_PINS else self.loads
+                for net in nets:
+                    if net is not None:
+                        table.setdefault(self.canonical(net), []).append(("cell", index, pin))
+
+    def net(self, index, pin):
+        nets = [net for net in self.instances[index][2].get(pin, []) if net is not None]
+        if len(nets) != 1:
+            raise NetlistError("%s (%s) has no single net on %s" % (self.instances[index][1],
+                               self.instances[index][0], pin))
+        return self.canonical(nets[0])
+
+    def driver(self, net):
+        sources = self.drivers.get(net, [])
+        if len(sources) != 1:
+            raise NetlistError("net %s has %d drivers" % (net, len(sources)))
+        return sources[0]
+
+
+def identifier(token):
+    if token.startswith("\\"):
+        return token[1:]
+    if not re.match(r"^[A-Za-z_][\w$]*$", token):
+        raise ValueError
+    return token
+
+
+# SCAN CHAINS
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[LR]$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_[LR]$")
+SCAN_FLOP = re.compile(r"^SDF([HL])\w*_ASAP7_75t_[LR]$")
+LATCH = re.compile(r"^D([HL])L\w*_ASAP7_75t_[LR]$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_[LR]$")
+AND_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_[LR]$")
+POLARITIES = ["true", "inverted"]
+EDGES = ["rise", "fall"]
+LEVELS = ["low", "high"]
+
+
+def behind_buffers(netlist, net):
+    """The first driver behind buffers and inverters, and the inversions passed."""
+    inversions = 0
+    for _ in range(1000):
+        source = netlist.driver(net)
+        if source[0] == "cell":
+            master = netlist.instances[source[1]][0]
+            if BUFFER.match(master) or INVERTER.match(master):
+                inversions += bool(INVERTER.match(master))
+                net = netlist.net(source[1], "A")
                 continue
-            direction, high, low, names = match.groups()
-            for name in (name.strip().lstrip("\\") for name in names.split(",")):
-                if high is None:
-                    ports[name] = direction
-                else:
-                    step = 1 if int(high) >= int(low) else -1
-                    for bit in range(int(low), int(high) + step, step):
-                        ports["%s[%d]" % (name, bit)] = direction
-    return ports
+        return source, inversions
+    raise NetlistError("more than 1000 buffers behind net %s" % net)
+
+
+def netlist_clock(netlist, index, known):
+    """Clock port of a cell's CLK pin and the inversions on the way."""
+    net = netlist.net(index, "CLK")
+    path = []
+    inversions = 0
+    while net not in known:
+        path.append((net, inversions))
+        source = netlist.driver(net)
+        if source[0] == "port":
+            known[net] = (source[1], 0)
+            break
+        master = netlist.instances[source[1]][0]
+        if CLOCK_GATE.match(master):
+            net = netlist.net(source[1], "CLK")
+        elif BUFFER.match(master) or INVERTER.match(master):
+            inversions += bool(INVERTER.match(master))
+            net = netlist.net(source[1], "A")
+        else:
+            raise NetlistError("clock of %s passes through %s (%s)" % (netlist.instances[index][1],
+                               netlist.instances[source[1]][1], master))
+    port, beyond = known[net]
+    for step, before in path:
+        known[step] = (port, beyond + inversions - before)
+    return known[path[0][0]] if path else known[net]
+
+
+def scan_out_gates(netlist):
+    """The AND gate with test_mode in front of each scan_out port, and its chain input."""
+    gates = {}
+    for index in range(CHAIN_COUNT):
+        port = "scan_out[%d]" % index
+        if netlist.ports.get(port) != "output":
+            raise NetlistError("no output port %s" % port)
+        source, _ = behind_buffers(netlist, netlist.canonical(port))
+        if source[0] != "cell" or not AND_GATE.match(netlist.instances[source[1]][0]):
+            raise NetlistError("%s is not driven through an AND gate" % port)
+        chain_pins = []
+        for pin in ("A", "B"):
+            enable, inversions = behind_buffers(netlist, netlist.net(source[1], pin))
+            if not (enable[0] == "port" and enable[1] == "test_mode" and inversions % 2 == 0):
+                chain_pins.append(pin)
+        if len(chain_pins) != 1:
+            raise NetlistError("gate %s of %s has no single test_mode input" % (netlist.instances[source[1]][1], port))
+        gates[source[1]] = chain_pins[0]
+    return gates
+
+
+def successors(netlist, net, gates):
+    """SI pins, latch D pins and scan_out ports reached over buffers, inverters and the scan_out gates."""
+    found = []
+    pending = [(net, 0, False)]
+    seen = set()
+    while pending:
+        net, inversions, gated = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if gated and netlist.ports.get(net) == "output":
+            found.append(("end", net, inversions))
+        for _, index, pin in netlist.loads.get(net, []):
+            master = netlist.instances[index][0]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("cell", index, inversions))
+            elif LATCH.match(master) and pin == "D":
+                found.append(("latch", index, inversions))
+            elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
+                pending.append((netlist.net(index, "Y"), inversions + bool(INVERTER.match(master)), gated))
+            elif gates.get(index) == pin:
+                pending.append((netlist.net(index, "Y"), inversions, True))
+    return found
+
+
+def netlist_chains(netlist):
+    """Each chain traced forward from its scan_in port, in the form of the description."""
+    gates = scan_out_gates(netlist)
+    clocks = {}
+    chains = []
+    for index in range(CHAIN_COUNT):
+        port = "scan_in[%d]" % index
+        if netlist.ports.get(port) != "input":
+            raise NetlistError("no input port %s" % port)
+        net = netlist.canonical(port)
+        elements = []
+        cells = 0
+        polarity = 0
+        visited = set()
+        while True:
+            found = successors(netlist, net, gates)
+            if len(found) != 1:
+                raise NetlistError("chain %d: %d successors of net %s after %d elements" % (index, len(found), net,
+                                   len(elements)))
+            kind, target, inversions = found[0]
+            polarity ^= inversions % 2
+            if kind == "end":
+                if target != netlist.canonical("scan_out[%d]" % index):
+                    raise NetlistError("chain %d ends at %s" % (index, target))
+                break
+            if target in visited:
+                raise NetlistError("chain %d passes %s twice" % (index, netlist.instances[target][1]))
+            visited.add(target)
+            master, name = netlist.instances[target][:2]
+            clock, clock_inversions = netlist_clock(netlist, target, clocks)
+            upright = clock_inversions % 2 == 0
+            if kind == "cell":
+                edge = EDGES[int((SCAN_FLOP.match(master).group(1) == "H") != upright)]
+                cells += 1
+                elements.append((cells, ("cell", name, master, clock, edge, inversions, POLARITIES[polarity])))
+                polarity ^= 1
+                net = netlist.net(target, "QN")
+            else:
+                level = LEVELS[int((LATCH.match(master).group(1) == "H") == upright)]
+                elements.append((cells + 0.5, ("latch", name, master, clock, level, inversions,
+                                               POLARITIES[polarity])))
+                net = netlist.net(target, "Q")
+        chains.append({"index": index, "header": (port, "scan_out[%d]" % index, cells, inversions,
+                                                  POLARITIES[polarity]), "elements": elements})
+    return chains
+
+
+def read_chains(path):
+    """Chains of the description, and the lines that did not parse."""
+    chains = []
+    problems = []
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("# Generated by"):
+        problems.append("line 1 does not say that the file is generated")
+    expected = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "chain" and len(words) == 7 and words[6] in POLARITIES:
+                if int(words[1]) != len(chains):
+                    raise ValueError
+                chains.append({"index": int(words[1]), "header": (words[2], words[3], int(words[4]), int(words[5]),
+                               words[6]), "elements": [], "line": number})
+                expected = 1
+            elif words[0] == "cell" and len(words) == 8 and chains and words[5] in EDGES and words[7] in POLARITIES:
+                position = int(words[1])
+                if expected is not None and position != expected:
+                    problems.append("line %d: cell %d where cell %d was due" % (number, position, expected))
+                chains[-1]["elements"].append((position, ("cell", words[2], words[3], words[4], words[5],
+                                                          int(words[6]), words[7])))
+                expected = position + 1
+            elif words[0] == "latch" and len(words) == 7 and chains and words[4] in LEVELS and words[6] in POLARITIES:
+                chains[-1]["elements"].append(((expected or 1) - 0.5, ("latch", words[1], words[2], words[3],
+                                                                      words[4], int(words[5]), words[6])))
+            else:
+                raise ValueError
+        except ValueError:
+            problems.append("line %d does not parse: %s" % (number, line[:100]))
+            # The next cell line sets the count again, so one bad line is reported once.
+            expected = None
+    for chain in chains:
+        cells = sum(1 for _, element in chain["elements"] if element[0] == "cell")
+        if cells != chain["header"][2]:
+            problems.append("line %d: chain %d gives %d cells and lists %d" % (chain["line"], chain["index"],
+                            chain["header"][2], cells))
+    return chains, problems
+
+
+def element_text(element):
+    if element is None:
+        return "nothing"
+    return "%s %s (%s, %s %s, %d inversions, %s)" % (element[0], element[1], element[2], element[3], element[4],
+                                                    element[5], element[6])
 
 
 # CHECKS
@@ -382,6 +745,143 @@ def check_signal_pins(macro, notch):
                % ", ".join("%s %d" % (side, count) for side, count in sorted(sides.items())))
 
 
+def check_chains(described, traced, netlist):
+    described = {chain["index"]: chain for chain in described}
+    for chain in traced:
+        index = chain["index"]
+        other = described.pop(index, None)
+        if other is None:
+            fail("chain %d: not in the description" % index)
+            continue
+        if other["header"] != chain["header"]:
+            fail("chain %d: description gives %s, netlist %s" % (index, " ".join(map(str, other["header"])),
+                 " ".join(map(str, chain["header"]))))
+
+        # Elements are compared by position, so one wrong line gives one difference.
+        netlist_elements = dict(chain["elements"])
+        description_elements = {}
+        for position, element in other["elements"]:
+            if position in description_elements:
+                fail("chain %d: position %g listed twice" % (index, position))
+            description_elements[position] = element
+        differences = []
+        for position in sorted(set(netlist_elements) | set(description_elements)):
+            first = description_elements.get(position)
+            second = netlist_elements.get(position)
+            if first != second:
+                place = "at cell %d" % position if position == int(position) else "after cell %d" % position
+                differences.append("%s the description has %s, the netlist %s"
+                                   % (place, element_text(first), element_text(second)))
+        for difference in differences[:4]:
+            fail("chain %d: %s" % (index, difference))
+        if len(differences) > 4:
+            fail("chain %d: %d elements differ in all" % (index, len(differences)))
+        if not differences and other["header"] == chain["header"]:
+            header = chain["header"]
+            clocks = collections.Counter(element[3] for _, element in chain["elements"] if element[0] == "cell")
+            latches = [element[1] for _, element in chain["elements"] if element[0] == "latch"]
+            passed("chain %d: %s to %s, %d cells (%s)%s, scan_out %s, equal to the netlist" % (
+                index, header[0], header[1], header[2], ", ".join("%s %d" % item for item in sorted(clocks.items())),
+                ", latch " + " ".join(latches) if latches else "", header[4]))
+    for index in described:
+        fail("chain %d: described, but the netlist has no such chain" % index)
+
+    # RULES ON THE NETLIST
+    lengths = [chain["header"][2] for chain in traced]
+    chained = collections.Counter(element[1] for chain in traced for _, element in chain["elements"]
+                                  if element[0] == "cell")
+    scan_flops = {name for master, name, _ in netlist.instances if SCAN_FLOP.match(master)}
+    twice = [name for name, count in chained.items() if count > 1]
+    missing = scan_flops - set(chained)
+    if twice or missing:
+        for text, names in (("in more than one place", twice), ("in no chain", missing)):
+            if names:
+                fail("chains: %d scan flops %s: %s" % (len(names), text, listed(names)))
+    else:
+        passed("chains: the netlist's %d scan flops each once in %d chains of %d to %d cells"
+               % (len(scan_flops), len(traced), min(lengths), max(lengths)))
+    if max(lengths) - min(lengths) > 1:
+        fail("chains: from %d to %d cells, more than one apart" % (min(lengths), max(lengths)))
+    crossings = []
+    for chain in traced:
+        previous = None
+        latch = None
+        for _, element in chain["elements"]:
+            if element[0] == "latch":
+                latch = element
+                continue
+            if previous is not None and previous[3] != element[3]:
+                # The latch must share the launching cells' clock and be open in
+                # the phase after their edge, which gives the next cell half a
+                # cycle of hold across the two trees.
+                idle = "low" if previous[4] == "rise" else "high"
+                if latch is None or latch[3] != previous[3] or latch[4] != idle:
+                    fail("chain %d: %s (%s) to %s (%s) without a lockup latch in %s open while %s" % (
+                        chain["index"], previous[1], previous[3], element[1], element[3], previous[3], idle))
+                else:
+                    crossings.append("chain %d from %s to %s through %s (%s, open while %s is %s)" % (
+                        chain["index"], previous[3], element[3], latch[1], latch[2], latch[3], latch[4]))
+            previous = element
+            latch = None
+    inverters = sum(element[5] for chain in traced for _, element in chain["elements"]) + \
+        sum(chain["header"][3] for chain in traced)
+    passed("chains: %d clock crossings, %s; %d inverters between cells and ports" % (
+        len(crossings), "; ".join(crossings) or "none", inverters))
+
+
+def check_sdc(views, constraints, design):
+    for mode in MODES:
+        handed = views / ("%s_%s.sdc" % (design, mode))
+        committed = constraints / ("%s_%s.sdc" % (design, mode))
+        shown = os.path.relpath(committed)
+        if not committed.is_file():
+            fail("sdc %s: no %s" % (mode, shown))
+        elif handed.read_bytes() != committed.read_bytes():
+            fail("sdc %s: %s differs from %s" % (mode, handed.name, shown))
+        else:
+            passed("sdc %s: %s equal to %s" % (mode, handed.name, shown))
+
+
+def constraint_values(body, scale):
+    values = []
+    for name in ("rise_constraint", "fall_constraint"):
+        index, table_values = table(body, name)
+        values.append(max(table_values) * scale if table_values else None)
+    return values
+
+
+def check_capture_arcs(libraries, pin, clocks):
+    rows = []
+    for corner, library in libraries.items():
+        scale = library["scale_ps"]
+        found = []
+        complete = True
+        for clock in clocks:
+            for check in ("setup", "hold"):
+                arcs = [body for body in library["timings"].get(pin, [])
+                        if attribute(body, "related_pin") == clock
+                        and (attribute(body, "timing_type") or "").startswith(check + "_")]
+                if not arcs:
+                    fail("liberty %s: no %s arc from %s to %s" % (corner, check, pin, clock))
+                    complete = False
+                    continue
+                for body in arcs:
+                    rise, fall = constraint_values(body, scale)
+                    if rise is None or fall is None:
+                        fail("liberty %s: %s arc from %s to %s without rise and fall values" % (corner, check, pin,
+                             clock))
+                        complete = False
+                        continue
+                    found.append(attribute(body, "timing_type") + " " + clock)
+                    rows.append((corner, clock, attribute(body, "timing_type"), rise, fall))
+        if complete:
+            passed("liberty %s: %s has %s" % (corner, pin, ", ".join(found)))
+    print("%s constraints in the capture views, ps at the block's clock pins (worst table entry):" % pin)
+    print("%-12s %-9s %-13s %10s %10s" % ("view", "clock", "arc", "rise", "fall"))
+    for row in rows:
+        print("%-12s %-9s %-13s %10.1f %10.1f" % row)
+
+
 def print_clock_to_output(libraries, pin, clock, load):
     print("clock-to-output of %s from %s, ps (first load index and %.1f fF):" % (pin, clock, load))
     print("%-6s %10s %10s %10s %10s" % ("corner", "rise", "fall", "rise_load", "fall_load"))
@@ -401,9 +901,11 @@ def print_clock_to_output(libraries, pin, clock, load):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the hand-off LEF, Liberty and netlist against each other.")
+    parser = argparse.ArgumentParser(description="Check the hand-off views against each other and the netlist.")
     parser.add_argument("--views", default="build/views", help="folder written by make views")
     parser.add_argument("--design", default="mvf_fitter")
+    parser.add_argument("--constraints", default=str(Path(__file__).resolve().parent.parent / "constraints"),
+                        help="folder of the committed SDC files")
     parser.add_argument("--pin", default="out_data[0]", help="output whose clock-to-output is printed")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--load", type=float, default=5.0, help="load for the printed figure, fF")
@@ -411,9 +913,13 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views)
-    files = {"lef": views / ("%s.lef" % args.design), "netlist": views / ("%s.v" % args.design)}
+    files = {"lef": views / ("%s.lef" % args.design), "netlist": views / ("%s.v" % args.design),
+             "chains": views / ("%s_scan_chains.txt" % args.design)}
+    for mode in MODES:
+        files["sdc " + mode] = views / ("%s_%s.sdc" % (args.design, mode))
     for corner in CORNERS:
         files[corner] = views / ("%s_%s.lib" % (args.design, corner))
+        files["capture " + corner] = views / ("%s_capture_%s.lib" % (args.design, corner))
     missing = [str(path) for path in files.values() if not path.is_file()]
     if missing:
         print("check_views: FAIL: missing %s" % " ".join(missing))
@@ -424,23 +930,50 @@ def main():
         print("check_views: FAIL: no macro %s with a SIZE in %s" % (args.design, files["lef"]))
         sys.exit(1)
     libraries = {}
-    for corner in CORNERS:
-        library = read_liberty(files[corner], args.design)
+    capture_libraries = {}
+    for view in CORNERS + ["capture " + corner for corner in CORNERS]:
+        try:
+            library = read_liberty(files[view], args.design)
+        except (IndexError, ValueError) as error:
+            fail("liberty %s: %s does not parse (%s)" % (view, files[view], error))
+            continue
         if library is None or library["cell"] is None:
-            fail("liberty %s: no cell %s in %s" % (corner, args.design, files[corner]))
+            fail("liberty %s: no cell %s in %s" % (view, args.design, files[view]))
         elif library["scale_ps"] is None:
-            fail("liberty %s: unknown time unit %s" % (corner, library["time_unit"]))
+            fail("liberty %s: unknown time unit %s" % (view, library["time_unit"]))
+        elif view.startswith("capture"):
+            capture_libraries[view] = library
         else:
-            libraries[corner] = library
-    print("views %s: %s, box %.3f x %.3f um, %d pins" % (views, args.design, macro["size"][0], macro["size"][1],
-                                                         len(macro["pins"])))
+            libraries[view] = library
+    try:
+        netlist = Netlist(files["netlist"], args.design)
+    except NetlistError as error:
+        print("check_views: FAIL: netlist %s: %s" % (files["netlist"], error))
+        sys.exit(1)
+    print("views %s: %s, box %.3f x %.3f um, %d pins, %d netlist cells" % (
+        views, args.design, macro["size"][0], macro["size"][1], len(macro["pins"]), len(netlist.instances)))
 
-    check_pins(macro, libraries, verilog_ports(files["netlist"], args.design))
+    check_pins(macro, dict(libraries, **capture_libraries), netlist.ports)
     notch = find_notch(macro)
     check_obstructions(macro, notch)
     check_supply_pins(macro, args.supply_layers)
     check_signal_pins(macro, notch)
     print_clock_to_output(libraries, args.pin, args.clock, args.load)
+
+    # CAPTURE MODE
+    check_sdc(views, Path(args.constraints), args.design)
+    check_capture_arcs(capture_libraries, TIMED_INPUT, CAPTURE_CLOCKS)
+
+    # Each chain is traced in the netlist on its own and compared with the description.
+    described, problems = read_chains(files["chains"])
+    for problem in problems:
+        fail("chain description: %s" % problem)
+    try:
+        traced = netlist_chains(netlist)
+    except NetlistError as error:
+        fail("chains: the netlist trace stopped: %s" % error)
+    else:
+        check_chains(described, traced, netlist)
 
     if failures:
         print("check_views: FAIL, %d problems" % len(failures))

@@ -32,13 +32,13 @@ uncertainty_ns = [0.008, 0.120]
 
 [[timing.clock]]
 name = "clk_core"
-modes = ["shift"]
-period_ns = 10.0                    # scan shift at 100 MHz
+modes = ["shift", "capture"]
+period_ns = 10.0                    # scan shift and capture at 100 MHz
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
 name = "clk_rx"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.120]
 
@@ -66,8 +66,8 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]               # 40% of the shift period on every port
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]               # 40% of the tester's period on every port
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

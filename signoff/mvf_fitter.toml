@@ -34,6 +34,10 @@ sdc = ["constraints/mvf_fitter_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvf_fitter_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/mvf_fitter_capture.sdc"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray", "u_fifo.release_gray"]
@@ -52,9 +56,9 @@ reason = "both resets and the FIFO write side's synchronized reset are released 
 
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["rst_core_n", "rst_rx_n"]
-reason = "test_mode bypasses the reset synchronizers, so the reset ports act directly while the chains shift"
+reason = "test_mode bypasses the reset synchronizers, so the reset ports act directly while the chains shift and capture"
 
 [[allow]]
 what = "latch"
