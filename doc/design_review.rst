@@ -136,3 +136,44 @@ Each finding was checked against the synthesized netlist of release 1.1 or again
      - medium
      - The testbench reads its cases by name, so a new test is a new case file and a new run. The lane proofs include the shared line.
      - mutant check on the changed RTL, ``make formal``
+
+Scan capture timing
+-------------------
+
+The ``capture`` mode of release 2.1 was reviewed by a reader who had the requirements, the plan with the new mode, the change as drafted, the func and shift SDCs, the sign-off configuration, the scan and flow scripts, and the timing excerpt of release 2.0.
+Each finding was checked against those files before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The draft gave every path between the clocks in ``capture`` the one-period bound and no hold check. ``scan_en``, ``scan_in[10]`` and both resets are budgeted on ``clk_core`` and reach the 637 ``clk_rx`` flip-flops and 8 ``clk_rx`` clock gates, so with a 1.176 ns bound the 4.0 ns input delay alone fails them by about 3 ns, and without a hold check the ``scan_en`` hold at those SE pins is gone.
+     - high
+     - ``capture`` keeps exactly the pin-targeted FIFO exceptions of ``shift`` and adds no exception between the clocks. Every port keeps its budget and its hold check into both clocks.
+     - the ``capture`` rows of the release run's sign-off report, ``scan_en`` to ``clk_rx`` SE pins for setup and hold
+   * - B2
+     - The capture simulation expected every flip-flop to take its D input. Registers behind a shut clock gate keep their loaded bits, so a good netlist fails, and expecting D wherever the clock pin rose hides a clock gate whose SE is stuck at 1. The SRAM models drive X after the first load cycles, so about 260 SRAM wrapper registers capture X.
+     - high
+     - A gated register is expected to take D only when its gate's enable was 1 before the capture edge and to keep its loaded bit otherwise. The SRAM wrapper registers are masked and counted. A third faulty netlist ties one clock gate's SE to 1.
+     - ``scripts/scan_capture.py`` on the final netlist and on the three faulty copies
+   * - B3
+     - With one random pattern for each clock, a flip-flop whose SE is stuck at 1 captures the inverse of the previous cell's bit, which equals its D about half the time, so whether the fault is seen depends on the seed.
+     - medium
+     - At least 16 patterns for each clock, and the script lists every flip-flop whose D never differed from its SI.
+     - the capture simulation's record
+   * - B4
+     - The Liberty views were written from the mission-mode SDC, where ``scan_en`` is held at 0, so they have no ``scan_en`` arc. The 0 ns minimum input delay counts from the mean register arrival of ``clk_core``, 0.243 ns after the pin at FF, so a chip that passes the tester's edge straight to the pin gives the SE pins about 0.24 ns less hold than sign-off assumed.
+     - high
+     - The hand-off adds the ``capture`` SDC and a ``capture`` Liberty view for each corner with ``scan_en`` arcs to both clock pins, and the integration notes give the ``scan_en`` lead and hold at the block's clock pins for each capture clock.
+     - ``make check-views`` on the capture views, the integration notes' section Scan test
+   * - B5
+     - The draft named +6.4 ps as the ``func`` hold floor. That is the worst hold over both modes, the ``shift`` removal on ``rst_core_n``, and ``func`` hold is +6.9 ps.
+     - low
+     - Both figures are floors: ``func`` hold +6.9 ps at FF, and +6.4 ps as the worst hold and removal over all modes, beside ``func`` setup +18.5 ps at SS.
+     - the release run's sign-off figures against release 2.0's, README

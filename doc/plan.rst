@@ -239,7 +239,9 @@ Clocks and resets
 ``clk_core`` clocks everything but the FIFO's write side and storage, which ``clk_rx`` clocks.
 The FIFO pointers cross in Gray code through two-flop ``mvf_sync`` chains.
 The pointer paths and the storage paths into the read side are bounded by one ``clk_core`` period with ``set_max_delay -ignore_clock_latency`` and have no hold check, because a word is written at least two ``clk_core`` cycles before its pointer leaves the synchronizer.
-The ``shift`` constraints keep the same exceptions on the same D pins. While ``scan_en`` is 1 every flop loads its scan input, so these D pins capture nothing in that mode, and with both clocks in phase the timer would otherwise hold-check the asynchronous paths as synchronous ones.
+The ``shift`` and ``capture`` constraints keep the same exceptions on the same D pins. While ``scan_en`` is 1 every flop loads its scan input, so these D pins capture nothing during a shift, and with both clocks in phase the timer would otherwise hold-check the asynchronous paths as synchronous ones.
+In a capture cycle only one clock pulses, so a path between the clocks is launched at the last shift edge and captured one tester period later, and nothing that the other clock launches reaches these pins at the capture edge.
+No other path between the clocks has an exception in either test mode.
 
 Each reset is asserted asynchronously and released through ``mvf_reset_sync`` in its own clock, and each unit registers the synchronized reset again.
 Both sides of the FIFO are reset from the AND of the two reset ports, and the read side waits until the write side's release has come back through a synchronizer.
@@ -271,11 +273,11 @@ Routing and closure
 -------------------
 
 Global routing repairs setup and hold under the mission constraints with a 5 ps hold margin, as the flow's stage does.
-A second pass (``flow/post_grt.tcl``) then loads the stage's database again with both modes at both corners, four scenes in one session, because the stage's own session can neither clear its constraints nor take a second mode.
-Every repair in that pass is timed in all four scenes, so no buffer is accepted that costs setup in either mode.
+A second pass (``flow/post_grt.tcl``) then loads the stage's database again with the three modes at both corners, six scenes in one session, because the stage's own session can neither clear its constraints nor take a second mode.
+Every repair in that pass is timed in all six scenes, so no buffer is accepted that costs setup in any mode.
 
 - Scan hops. A hop is the short wire from one flop's QN to the next flop's SI, and the global-route estimate gives it more delay than extraction. In run ``route-k9-r5`` these hops held at least +5 ps at global routing and missed by up to 6.7 ps at FF after extraction, so the estimate was at least 11.7 ps optimistic on them. Every SI pin under 15 ps of hold slack gets a BUFx2 in front of it. The margin is kept to the hops because a 20 ps margin on every endpoint made 4,194 endpoints for the stage's repair at about 30 a minute (run ``route-k9-r4``).
-- Hold and removal in both modes. The flow's stage repairs hold under the mission constraints only, where ``scan_in`` has no hold check and the reset synchronizers are not bypassed. In run ``route-k9-r5`` sign-off found -57 ps in the shift mode (``scan_in`` into SI pins, ``rx_data`` at FF) and -10 ps of removal on ``rst_core_n``. Removal counts as a hold endpoint for the repair.
+- Hold and removal in every mode. In ``capture`` the paths from ``scan_en`` to the SE pins are hold endpoints as well. The flow's stage repairs hold under the mission constraints only, where ``scan_in`` has no hold check and the reset synchronizers are not bypassed. In run ``route-k9-r5`` sign-off found -57 ps in the shift mode (``scan_in`` into SI pins, ``rx_data`` at FF) and -10 ps of removal on ``rst_core_n``. Removal counts as a hold endpoint for the repair.
 - Slew behind the hold buffers. The stage repairs slew before its hold buffers, and a hold buffer can then drive the old load wire alone. Slew and capacitance are repaired again with 10% in hand, and hold once more behind that.
 
 The kit's fast SIMPLE RVT Liberty file holds a newer characterization (library ``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``) than the slow and typical files and every LVT file.
@@ -301,7 +303,7 @@ The memory is therefore live data of the router, which the allocator cannot retu
 The stage keeps the installed allocator, and nothing else runs beside it.
 
 The timing ECO (``flow/eco.tcl``) is a stage of the build. It reads ``5_route_drt.odb`` and writes ``5_route.odb``, so that it can run again.
-It extracts the routed wires with the kit's rules, as sign-off does, and times both modes at both corners.
+It extracts the routed wires with the kit's rules, as sign-off does, and times the three modes at both corners.
 When nothing misses, it keeps the database as it is and says so in ``eco.rpt``.
 Otherwise it repairs slew and capacitance, then setup with a 5 ps margin, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
 The repair times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back. On run ``route-k9-r6-skew`` they took back 22 ps of setup on the one path that the first pass had mended, and a third pass stopped with RSZ-0074 in its slew repair, so the stage stops after two passes.
@@ -321,6 +323,27 @@ ASAP7's scan flip-flop has only QN, so the chains invert from cell to cell.
 The 637 ``clk_rx`` flip-flops sit at the head of one chain, which enters ``clk_core`` once through a lockup latch.
 In the ``shift`` mode both clocks run at 100 MHz in phase, ``scan_en`` and ``test_mode`` are 1, ``test_mode`` bypasses the reset synchronizers, and every clock gate takes ``scan_en`` as its test enable.
 ``scan_out`` is ANDed with ``test_mode``, so it is 0 in mission mode.
+
+A pattern is loaded, captured and unloaded at the tester's 100 MHz, with ``test_mode`` at 1 and both resets high throughout:
+
+1. ``scan_en`` is 1, and both clocks pulse together for 1,204 shift cycles, which fill the longest chain.
+2. ``scan_en`` falls after the last shift edge.
+3. One clock, ``clk_core`` or ``clk_rx``, pulses once. Every flip-flop of that clock takes its D input, except behind a clock gate whose enable is 0, and the other clock's flip-flops keep their bits.
+4. ``scan_en`` rises after the capture edge, and the next load shifts the captured bits out.
+
+Capture runs at the tester's clock, not at speed, because at-speed capture needs an on-chip clock controller that the chip does not give this block.
+The ``capture`` mode times this cycle. Both clocks run at 10 ns in phase, ``test_mode`` is held at 1 because the chip sets it before a test and holds it, and ``scan_en`` is free, so its fall before the capture edge and its rise after it are timed from the port to every scan flip-flop's SE pin and every clock gate's SE pin, and so are the functional D paths with the reset synchronizers bypassed.
+Every port has 4.0 ns of the 10 ns period as its budget, as in ``shift``, and keeps its setup and hold check into both clocks, because the tester changes ``scan_en`` after the capture edge of either clock. ``scan_en``, ``scan_in[10]`` and both resets are budgeted on ``clk_core`` and also reach the 637 ``clk_rx`` flip-flops and the eight ``clk_rx`` clock gates, which are timed as ``clk_core`` to ``clk_rx`` paths.
+
+Port budgets count from the mean register arrival of ``clk_core``, which lies t\ :sub:`core` after the edge at the ``clk_core`` pin, and both clocks reach the block's pins in phase. For either capture clock, sign-off therefore covers a ``scan_en`` that
+
+- settles at most 4.0 ns + t\ :sub:`core` after the last shift edge at the clock pins, so it leads the capture edge there by at least 10 − 4.0 − t\ :sub:`core` ns, and
+- changes no earlier than t\ :sub:`core` after the capture edge at the clock pins.
+
+A chip that passes the tester's edges straight to the pins must keep ``scan_en`` within that window. With release 2.0's tree, t\ :sub:`core` is 0.405, 0.302 and 0.243 ns at SS, TT and FF, which gives a lead of 5.595 ns and a hold of 0.405 ns at SS, and 0.243 ns at FF. The integration notes give the figures of the released layout and the block's own need from the ``capture`` Liberty views.
+
+``scan_en`` reaches 14,442 scan flip-flops and 90 clock gates. The general repair strung that net into one chain of up to 67 buffers (run ``route-k9-r9``), 3.5 ns long at SS, whose first seven SE pins hung on the port and missed hold by up to 32 ps in ``capture``.
+The flow therefore plans the tree before the placement's repair (``flow/scan_enable_tree.tcl``). It finds the SE pins on the port's net by query, splits them by location into groups of at most 32 within 60 um, each with a BUFx6f at its centre, groups those buffers 8 at a time within twice the span of the level below with BUFx12f, and ends in one root buffer at the port, so that the port drives a single input. The repair that follows adds repeaters on the longest branch wires and holds Liberty's slew limit.
 The flow buffers its ports before global placement, ahead of the stitching, so the stitching puts a BUFx2 at each ``scan_in`` and ``scan_out`` port itself. Run ``route-k9-r5`` had none, and sign-off found 19 scan ports that met a flop or gate directly.
 
 CI builds the block through the legal placement, one step past global placement, and runs the floorplan check there.

@@ -12,6 +12,8 @@ from pathlib import Path
 import numpy as np
 
 SLACK_ROLES = ("setup", "hold", "recovery", "removal", "output setup", "output hold")
+EXCEPTION_COMMANDS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+                      "set_disable_timing", "set_clock_groups")
 GROUND_VOLTS = 0.0
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAP|PHY_)")   # instance names that the flow gives its fill, decap and taps
 PICTURE_WIDTH = 640                 # pixels per rail
@@ -75,6 +77,8 @@ def items_of(report, check, prefix=""):
 def read_facts(path):
     slacks = []
     sinks = collections.defaultdict(list)
+    sink_clocks = {}
+    exceptions = []
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -83,9 +87,54 @@ def read_facts(path):
                 slacks.append((fields[1], fields[2], fields[3] == "1", float(fields[4]), fields[5], start))
             elif fields[0] == "sink":
                 sinks[fields[1]].append(float(fields[3]))
+                sink_clocks[fields[2].rpartition("/")[0]] = fields[1]
+            elif fields[0] == "sdc" and fields[1] in EXCEPTION_COMMANDS:
+                exceptions.append(fields[1:])
     if not slacks:
         fail(f"{path} holds no slack, so timing did not finish in that session")
-    return slacks, sinks
+    return slacks, sinks, sink_clocks, exceptions
+
+
+def scan_enable_paths(slacks, sink_clocks):
+    # Endpoints on SE pins whose worst path starts at scan_en, by the clock of
+    # the flop or as a clock gate, which is no sink of the tree.
+    groups = {}
+    for side, role, _, slack, end, start in slacks:
+        if start != "scan_en" or not end.endswith("/SE"):
+            continue
+        instance = end.rpartition("/")[0]
+        target = f"{sink_clocks[instance]} flops" if instance in sink_clocks else "clock gates"
+        entry = groups.setdefault((target, side), {"pins": 0, "worst": None})
+        entry["pins"] += 1
+        if entry["worst"] is None or slack < entry["worst"][0]:
+            entry["worst"] = (slack, role, end)
+    return groups
+
+
+def exception_rows(exceptions):
+    # One row for each exception: its command, options, value, and the count, kind and first name of its
+    # sources and targets. Each object list is one field of the session's record.
+    def objects(field):
+        names = re.findall(r"(pins|ports|clocks|cells):([^ }]+)", field)
+        if not names:
+            return "-"
+        kinds = "/".join(sorted({kind for kind, _ in names}))
+        return f"{len(names)} {kinds}, {names[0][1]}" if len(names) > 1 else f"{kinds[:-1]} {names[0][1]}"
+
+    rows = []
+    for fields in exceptions:
+        command, words = fields[0], fields[1:]
+        options = [word for word in words if word.startswith("-") and word not in ("-from", "-to", "-through")]
+        value = next((word for word in words if re.fullmatch(r"-?[\d.]+", word)), "-")
+        source = objects(words[words.index("-from") + 1]) if "-from" in words else "-"
+        if "-to" in words:
+            target = objects(words[words.index("-to") + 1])
+        elif command in ("set_case_analysis", "set_disable_timing"):
+            target = objects(words[-1])
+        else:
+            target = "-"
+        rows.append([command, " ".join(options) or "-", value, source, target])
+    return rows
 
 
 def slack_summary(slacks):
@@ -147,13 +196,25 @@ def timing_reports(args, report):
     group_rows = []
     port_rows = []
     clock_rows = []
+    enable_rows = []
+    exception_table = []
     path_text = []
-    excerpt = {"summary": {}, "groups": {}, "ports": {}}
+    excerpt = {"summary": {}, "groups": {}, "ports": {}, "enable": [], "exceptions": []}
     for mode in args.modes:
         for corner in args.corners:
             folder = args.signoff / "timing" / mode / corner
-            slacks, sinks = read_facts(folder / "sta.tsv")
+            slacks, sinks, sink_clocks, exceptions = read_facts(folder / "sta.tsv")
             summary = slack_summary(slacks)
+
+            for (target, side), entry in sorted(scan_enable_paths(slacks, sink_clocks).items()):
+                slack, role, end = entry["worst"]
+                row = [mode, corner, target, "setup" if side == "max" else "hold", entry["pins"], ns(slack), end]
+                enable_rows.append(row)
+                excerpt["enable"].append(row)
+            if corner == args.corners[0]:
+                rows = [[mode] + row for row in exception_rows(exceptions)]
+                exception_table += rows
+                excerpt["exceptions"] += rows
             for role in list(SLACK_ROLES) + sorted(set(summary) - set(SLACK_ROLES)):
                 if role not in summary:
                     continue
@@ -201,6 +262,10 @@ def timing_reports(args, report):
             "\nPort paths, worst by port or bus. An input appears where it starts the worst path of some endpoint.\n",
             table(["mode", "corner", "direction", "ports", "side", "paths", "worst", "check", "startpoint", "endpoint"],
                   port_rows),
+            "\nscan_en to the SE pins, worst path by the clock of the flip-flops, and to the clock gates\n",
+            table(["mode", "corner", "SE pins of", "side", "pins", "worst", "endpoint"], enable_rows),
+            "\nExceptions and case analysis as each mode's sessions read them, from the first corner\n",
+            table(["mode", "command", "options", "value", "from", "to"], exception_table),
             "\nClock insertion at the register clock pins (ns, spread in ps)\n",
             table(["mode", "corner", "clock", "sinks", "mean", "min", "max", "spread"], clock_rows),
             "\nPort registers against the mean arrival, as the sign-off clocks check measures them\n",
@@ -379,6 +444,12 @@ def excerpt_text(args, report, timing, clock_rows, skew_rows, ir_rows, top, vt_r
     rows = [[mode, direction, bus, "setup" if side == "max" else "hold", ns(slack), corner]
             for (mode, direction, bus, side), (slack, corner) in sorted(timing["ports"].items())]
     lines += [table(["mode", "direction", "ports", "side", "worst", "corner"], rows, markup=True)]
+    if timing["enable"]:
+        lines += ["``scan_en`` to the SE pins, worst path by the clock of the flip-flops and to the clock gates (ns):", ""]
+        lines += [table(["mode", "corner", "SE pins of", "side", "pins", "worst", "endpoint"], timing["enable"],
+                        markup=True)]
+    lines += ["Exceptions and case analysis, as read in each mode:", ""]
+    lines += [table(["mode", "command", "options", "value", "from", "to"], timing["exceptions"], markup=True)]
     lines += ["Clock insertion at the register clock pins (ns, spread in ps):", ""]
     lines += [table(["mode", "corner", "clock", "sinks", "mean", "min", "max", "spread"], clock_rows, markup=True)]
     lines += ["Port registers against the mean arrival:", ""]
@@ -406,7 +477,7 @@ def main():
     parser.add_argument("--plan", required=True, type=Path, help="floorplan.json, for the notch in the picture")
     parser.add_argument("--netlist", action="append", default=[], metavar="LABEL=PATH",
                         help="netlist or database for the Vt mix, in flow order")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--out", type=Path, default=Path("build/reports"))
