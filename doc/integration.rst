@@ -165,8 +165,9 @@ ports                             clock         budget
 ``scan_out``                      none          0 while ``test_mode`` is 0
 ================================  ============  ============================================
 
-In the shift mode (``shift``) both clocks have a 10 ns period and ``test_mode`` and ``scan_en`` are held at 1.
-The inputs get 4.0 ns max and 0 min, ``rx_valid`` and ``rx_data`` on ``clk_rx`` and all others on ``clk_core``, the resets included. The outputs get 4.0 ns max and 0 min on ``clk_core``.
+In the test modes both clocks have a 10 ns period, in phase at the pins, and ``test_mode`` is held at 1. The shift mode (``shift``) also holds ``scan_en`` at 1, while the capture mode (``capture``) leaves it free.
+The inputs get 4.0 ns max and 0 min, ``rx_valid`` and ``rx_data`` on ``clk_rx`` and all others on ``clk_core``, the resets and ``scan_en`` included. The outputs get 4.0 ns max and 0 min on ``clk_core``.
+Every input keeps its setup and hold check into both clocks, so ``scan_en``, ``scan_in[10]`` and the resets are timed into the ``clk_rx`` flip-flops and clock gates as well.
 
 The worst slack of each port group in mission mode (ns, setup at SS and hold at FF, from ``make reports``):
 
@@ -216,19 +217,21 @@ Hand-off views
 
 ``make views`` writes the views from the final database:
 
-=================  ===================================================================
-view               files
-=================  ===================================================================
-layout             ``mvf_fitter.gds``
-abstract           ``mvf_fitter.lef``
-timing model       ``mvf_fitter_ss.lib``, ``mvf_fitter_tt.lib`` and ``mvf_fitter_ff.lib``
-netlist            ``mvf_fitter.v``, the final netlist with scan chains and clock trees
-parasitics         ``mvf_fitter.spef``, one extraction, since the kit has one set of rules
-constraints        ``mvf_fitter_func.sdc`` and ``mvf_fitter_shift.sdc``
-model constraints  ``model_func.sdc``, the func SDC without its driving cells
-=================  ===================================================================
+=====================  ===================================================================================
+view                   files
+=====================  ===================================================================================
+layout                 ``mvf_fitter.gds``
+abstract               ``mvf_fitter.lef``
+timing model           ``mvf_fitter_ss.lib``, ``mvf_fitter_tt.lib`` and ``mvf_fitter_ff.lib``
+capture timing model   ``mvf_fitter_capture_ss.lib``, ``mvf_fitter_capture_tt.lib`` and ``mvf_fitter_capture_ff.lib``
+netlist                ``mvf_fitter.v``, the final netlist with scan chains and clock trees
+parasitics             ``mvf_fitter.spef``, one extraction, since the kit has one set of rules
+constraints            ``mvf_fitter_func.sdc``, ``mvf_fitter_shift.sdc`` and ``mvf_fitter_capture.sdc``
+model constraints      ``model_func.sdc`` and ``model_capture.sdc``, the SDCs without their driving cells
+scan chains            ``mvf_fitter_scan_chains.txt``
+=====================  ===================================================================================
 
-The Liberty views model the mission mode only. Each was written in a session of its own from the func constraints, the SPEF and the propagated clocks with zero source latency, so its arcs contain the insertion delay.
+The mission-mode Liberty views model ``func``, and the capture views model ``capture``, with ``scan_en`` setup and hold arcs to both clock pins. Each was written in a session of its own from its model constraints, the SPEF and the propagated clocks with zero source latency, so its arcs contain the insertion delay.
 The shift mode is timed at chip level on the netlist and SPEF with the shift SDC.
 Both SDCs source ``/opt/signoff/sdc.tcl`` of the sign-off installation for the mean arrival, and expect ``clock_tree_built`` to be set once the trees are in. They stop the session if a pin pattern of theirs matches nothing.
 The SRAM macros have typical Liberty views only, which we use at all corners with a 10% derate instead of 5%.
