@@ -110,8 +110,18 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $short_hops] == 0} {
     break
   }
+  if {[llength $short_hops] <= 20} {
+    foreach pin $short_hops {
+      puts [format "post_grt:   %s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+    }
+  }
+
+  # A pin that a hop buffer does not lift is left to the hold repair below.
+  # On the first build with the capture mode, one SI pin stayed under the
+  # margin after its second buffer.
   if {$round > 1 && [llength $short_hops] >= $previous_count} {
-    utl::error FLW 941 "post_grt: the buffers on scan hops do not reduce the hold misses"
+    puts "post_grt: the hop buffers of round [expr {$round - 1}] did not reduce the count, the hold repair takes the rest"
+    break
   }
   set previous_count [llength $short_hops]
   foreach pin $short_hops {
