@@ -197,20 +197,33 @@ Scan test
 ---------
 
 All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,203 or 1,204 flops (14,442 in all), and one load takes 1,204 shift cycles.
-The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain. No chain file is handed off, and the chains are traced from the netlist.
-The scan shift simulation of the release run passes through all 12 chains.
+The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain.
 The 637 ``clk_rx`` flops sit at the head of chain 10, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10``. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
-
-To shift, the chip must:
-
-- set ``test_mode`` to 1, which bypasses the reset synchronizers so that the reset ports act directly,
-- hold both resets high, because a reset would clear the chains,
-- set ``scan_en`` to 1, which also opens all clock gates,
-- run both clocks at 100 MHz from one source, in phase at the pins.
-
 ``scan_out`` is ANDed with ``test_mode`` and is 0 in mission mode.
-The shift mode has +0.910 ns of setup at SS, +0.007 ns of hold and +0.006 ns of removal at FF.
-The capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) has no constraint mode of its own.
+
+The chain description ``mvf_fitter_scan_chains.txt`` is written from the final database. Its first lines explain the format. Each chain has a header line with its ports, cell count, the inversions between the last cell and ``scan_out`` and the polarity at ``scan_out``, and one line follows for each cell in shift order with its instance, master, clock, shifting edge, the inversions in front of it and its polarity against the ``scan_in`` bit. The lockup latch has a line of its own in its place. ``make check-views`` traces every chain again in the hand-off netlist and compares it with the description.
+
+A pattern is applied at the tester's 100 MHz:
+
+#. Set ``test_mode`` to 1 and hold it, which bypasses the reset synchronizers so that the reset ports act directly, and hold both resets high, because a reset would clear the chains.
+#. Set ``scan_en`` to 1, which also opens all clock gates, and run both clocks from one source, in phase at the pins, for 1,204 shift cycles.
+#. Drop ``scan_en`` after the last shift edge.
+#. Pulse one clock once, ``clk_core`` or ``clk_rx``, never both. The flip-flops of that clock take their D inputs, except behind a clock gate whose enable is 0, and the other clock's flip-flops keep their bits.
+#. Raise ``scan_en`` after the capture edge, and shift the result out while the next pattern is loaded.
+
+The block does not offer at-speed capture, which needs an on-chip clock controller that the chip does not give it.
+The ``capture`` mode times this cycle at 10 ns, with ``scan_en`` budgeted like every other input at 4.0 ns max and 0 min on ``clk_core``.
+That budget counts from the mean register arrival of ``clk_core``, so the window that sign-off covers at the block's clock pins, where both clocks arrive in phase, is the following for either capture clock (ns):
+
+«SCAN_EN_WINDOW»
+
+The block's own need at its pins, from the ``capture`` Liberty views, is smaller («SCAN_EN_LIBERTY»).
+A chip that passes the tester's edges straight to the pins keeps ``scan_en`` inside the sign-off window.
+
+«SCAN_EN_TREE»
+
+The shift mode has «SHIFT_FIGURES», and the capture mode «CAPTURE_FIGURES».
+The scan shift simulation passes through all 12 chains, and the capture simulation passes with 16 random patterns for each clock (``runs/scan_capture.rst`` gives what it covers and what it misses).
 
 Hand-off views
 --------------

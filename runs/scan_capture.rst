@@ -59,8 +59,7 @@ whole check                   2,004 s (33 min 24 s)
 ============================  ===============================================
 
 Each run simulated about 5.5 shift cycles a second.
-With ``--jobs 8``, as ``make`` will call the check, each run holds 4 patterns and 5 loads, which at the same rate comes to about 19 min and 3.8 GB for the simulations.
-We did not run it, because the machine was shared with a flow run.
+With ``--jobs 8``, as ``make`` calls the check, each run holds 4 patterns and 5 loads. On the same netlist that took 1,086 s (18 min 6 s), beside a global routing run of the flow on 8 threads, and gave the same pass line.
 
 Stuck scan enables that the patterns miss
 -----------------------------------------
@@ -123,4 +122,4 @@ Not checked
 - The simulation has no delays, so the timing of ``scan_en`` into SE pins and clock gates in the capture cycle is left to the ``capture`` mode of static timing.
 - The flip-flops and gates listed above, the masked SRAM data registers among them, can hide a stuck SE from this check.
 - The SRAM macros and the reset synchronizer flip-flops are not in any chain, and their capture is not checked.
-- The check with ``--jobs 8`` was not run.
+- The three faulty copies ran with two patterns for each clock, not the default 16.
