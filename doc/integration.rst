@@ -3,15 +3,15 @@ mvf_fitter integration notes
 
 The block is the multi-vertex fitter of one Level-1 track trigger processor, built flat on ASAP7 without SLVT cells.
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
-It holds eight SRAM macros and 133,703 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
+It holds eight SRAM macros and 133,101 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-These notes describe release 2.0, commit d739149.
-The figures come from its release run ``release-d739149``, one ``make signoff`` from a clean checkout of that commit, and from the whole sign-off run in it, unless another run is named.
-The release run rebuilt the database of run ``route-k9-r9`` (the same final netlist, and the same GDS apart from date stamps), so positions given for ``route-k9-r9`` hold for the release.
-The whole sign-off run ended SIGNOFF PASS, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
+These notes describe release 2.1, commit 5835244.
+The figures come from its release run ``release-5835244``, a ``make signoff`` from a clean checkout of that commit, and from the whole sign-off run in it, unless another run is named.
+The whole sign-off run ended SIGNOFF PASS in the ``func``, ``shift`` and ``capture`` modes, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
-Release 2.0 has the ports, function and port cycles of release 1.1 (commit 008505a) on a smaller outline, so the chip's floorplan has to take the new footprint, pins and supply straps.
+Release 2.1 has the ports, pins, outline, function and port cycles of release 2.0 (commit d739149). It adds the capture mode, the planned ``scan_en`` tree and the test views, and its layout is new from the placement's repair on, so its timing views replace those of 2.0.
+Release 2.0 had the ports, function and port cycles of release 1.1 (commit 008505a) on a smaller outline.
 
 Outline
 -------
@@ -115,17 +115,17 @@ The figures in this table are the sign-off figures with extracted parasitics.
 ============  =========  ========  =======================  ======================  ==========================
 clock         frequency  period    uncertainty              mean arrival SS/TT/FF   port registers at SS
 ============  =========  ========  =======================  ======================  ==========================
-``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.405/0.302/0.243 ns    within 11.2 ps (limit 58.8)
-``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.158/0.115/0.090 ns    within 12.7 ps (limit 200)
+``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.430/0.321/0.259 ns    within 15.1 ps (limit 58.8)
+``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.160/0.115/0.091 ns    within 13.7 ps (limit 200)
 ============  =========  ========  =======================  ======================  ==========================
 
 The mean arrival is each register's clock latency, midway between early and late, averaged over the clock's registers without the clock gates and macros.
 The last column gives how far the registers on port paths lie from that mean.
-Our clock report, which takes the late arrival alone, reads 0.433 and 0.172 ns at SS on the same database, with the port registers within 11.4 and 15.7 ps of it.
+Our clock report, which takes the late arrival alone, reads 0.461 and 0.174 ns at SS on the same database.
 
 The two clocks are asynchronous in mission mode and need no phase or frequency relation. No port belongs to both clocks, and the chip times no path between them at the boundary.
 Inside, they meet only at the FIFO, whose Gray pointers cross through two-flop synchronizers, and at the reset handshake.
-``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers (2,562 in all), and the 82 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built. ``clk_rx`` has 8 clock gates.
+``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers (2,575 in all), and the 82 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built. ``clk_rx`` has 8 clock gates.
 
 Resets
 ------
@@ -174,13 +174,13 @@ The worst slack of each port group in mission mode (ns, setup at SS and hold at 
 =========================  ==========  ==========
 ports                      setup       hold
 =========================  ==========  ==========
-``rx_valid``               +1.918      +0.023
-``rx_data``                +1.899      +0.010
-``out_ready``              +0.131      +0.021
-``out_valid``              +0.259      +0.075
-``out_data``               +0.456      +0.041
-``scan_in``                +0.929      not checked
-``rst_core_n``             +0.822      not checked
+``rx_valid``               +1.922      +0.021
+``rx_data``                +1.898      +0.009
+``out_ready``              +0.137      +0.084
+``out_valid``              +0.294      +0.070
+``out_data``               +0.449      +0.045
+``scan_in``                +0.896      not checked
+``rst_core_n``             +0.836      not checked
 =========================  ==========  ==========
 
 The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise and fall):
@@ -188,9 +188,9 @@ The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise 
 ======  ================  ================
 view    smallest load     5 fF
 ======  ================  ================
-SS      509.3, 509.9      521.7, 520.4
-TT      372.0, 372.5      379.8, 379.5
-FF      293.6, 294.1      298.9, 299.1
+SS      540.9, 541.5      553.3, 552.0
+TT      396.0, 396.6      403.8, 403.5
+FF      313.2, 313.6      318.5, 318.7
 ======  ================  ================
 
 Scan test
@@ -215,14 +215,30 @@ The block does not offer at-speed capture, which needs an on-chip clock controll
 The ``capture`` mode times this cycle at 10 ns, with ``scan_en`` budgeted like every other input at 4.0 ns max and 0 min on ``clk_core``.
 That budget counts from the mean register arrival of ``clk_core``, so the window that sign-off covers at the block's clock pins, where both clocks arrive in phase, is the following for either capture clock (ns):
 
-«SCAN_EN_WINDOW»
+======  ===============  =====================================  ===================================
+corner  t\ :sub:`core`   least lead before the capture edge     least hold after the capture edge
+======  ===============  =====================================  ===================================
+SS      0.430            5.570                                  0.430
+TT      0.321            5.679                                  0.321
+FF      0.259            5.741                                  0.259
+======  ===============  =====================================  ===================================
 
-The block's own need at its pins, from the ``capture`` Liberty views, is smaller («SCAN_EN_LIBERTY»).
-A chip that passes the tester's edges straight to the pins keeps ``scan_en`` inside the sign-off window.
+Here t\ :sub:`core` is the mean register arrival of ``clk_core`` in the release run, and the lead is 10 − 4.0 − t\ :sub:`core`.
+The block's own need at its pins is smaller. The ``capture`` Liberty views give these constraints for ``scan_en``, the worse of its two edges, without the sign-off's derates and uncertainty (ns):
 
-«SCAN_EN_TREE»
+======  ==================  =================  ==================  =================
+corner  setup to clk_core   hold to clk_core   setup to clk_rx     hold to clk_rx
+======  ==================  =================  ==================  =================
+SS      0.282               0.173              0.357               -0.133
+TT      0.237               0.129              0.266               -0.112
+FF      0.208               0.103              0.218               -0.097
+======  ==================  =================  ==================  =================
 
-The shift mode has «SHIFT_FIGURES», and the capture mode «CAPTURE_FIGURES».
+``scan_en`` must therefore not change at the same moment as the clock edge at the pins. A chip that passes the tester's edges straight to the pins has to give ``scan_en`` at least the hold above after the capture edge, and the sign-off window, which the tester's usual timing (``scan_en`` changed in the middle of a cycle) leaves far behind.
+
+``scan_en`` drives one root buffer at its port, and a tree of 588 buffers reaches the 14,532 SE pins of scan flip-flops and clock gates at depths 5 to 7, planned by location in the flow. Its insertion delay from the port runs from 0.252 to 0.575 ns at SS and from 0.149 to 0.398 ns at FF, and the worst slew at an SE pin is 164 ps at SS (``make scan-en-report``).
+
+The shift mode has +0.912 ns of setup at SS, +0.007 ns of hold and +0.010 ns of removal at FF, and the capture mode the same worst figures, with +5.045 ns of setup at SS and +0.108 ns of hold at FF from ``scan_en`` to the SE pins (+0.313 ns of hold into the ``clk_rx`` flip-flops and +0.192 ns into the clock gates).
 The scan shift simulation passes through all 12 chains, and the capture simulation passes with 16 random patterns for each clock (``runs/scan_capture.rst`` gives what it covers and what it misses).
 
 Hand-off views
@@ -269,12 +285,12 @@ Nothing fails in the whole sign-off run of the release. The items below are limi
 ======================  =======================================================  ====================================================
 item                    figure                                                   notes
 ======================  =======================================================  ====================================================
-setup margin            +18.5 ps at SS in func, from                             1.6% of the period. TT and FF have +0.265 and
-                        ``g_lane[0].u_lane.g_pipe[1]``                           +0.340 ns
-                        to ``weight_part_1[19]``
-hold margin             +6.4 ps at FF in shift, +6.9 ps in func                  the hold repair before routing keeps 5 ps, and
-                                                                                 the timing ECO 3 ps, on their own estimates
-cell count              114,167 cells after synthesis, against about 50,000      at K = 9, and 133,703 in the hand-off netlist.
+setup margin            +8.9 ps at SS in func, from                              0.8% of the period, and 9.6 ps less than release
+                        ``g_lane[4].u_lane.z_pos[0]``                            2.0. TT and FF have +0.268 and +0.340 ns
+                        to ``dz_abs[14]``
+hold margin             +6.9 ps at FF, the same hold path in every mode,         the hold repair before routing keeps 5 ps, and
+                        and +9.6 ps of removal                                   the timing ECO 3 ps, on their own estimates
+cell count              114,167 cells after synthesis, against about 50,000      at K = 9, and 133,101 in the hand-off netlist.
                         in the specification                                     The sign-off size check passes
 normalizer placement    registers centred at (86, 169) in the north column       about 67 um north and 36 um west of the inner
                                                                                  corner of the L. Every path through it has more
@@ -283,11 +299,11 @@ DRC and LVS coverage    the DRC deck ran on 131 of the die's 651 windows        
                                                                                  LVS traces the metal to the cells' pins without
                                                                                  device extraction, since the kit has no LVS deck.
                                                                                  The chip's DRC and LVS cover the rest
-routing memory          43.6 GB (41.6 GiB) of the machine's 47 GiB on 7          above the 40 GB aimed at. It is the router's own
-                        threads, 1 h 17 min                                      data, and limits a rebuild of the block, not the
+routing memory          43.0 GB (41.0 GiB) of the machine's 47 GiB on 7          above the 40 GB aimed at. It is the router's own
+                        threads, 1 h 15 min                                      data, and limits a rebuild of the block, not the
                                                                                  views
 SRAM models             typical Liberty only                                     paths through the macros, power and IR drop are
                                                                                  estimates
 ======================  =======================================================  ====================================================
 
-The run record "pT sum in blocks" gives the closure of ``route-k9-r9`` and its sign-off figures, and the release run's record gives each stage's time and memory.
+The release run's record gives each stage's time and memory, and the run record "pT sum in blocks" the closure of ``route-k9-r9``, whose global placement the release run repeats.

@@ -61,6 +61,12 @@ whole check                   2,004 s (33 min 24 s)
 Each run simulated about 5.5 shift cycles a second.
 With ``--jobs 8``, as ``make`` calls the check, each run holds 4 patterns and 5 loads. On the same netlist that took 1,086 s (18 min 6 s), beside a global routing run of the flow on 8 threads, and gave the same pass line.
 
+The own check of ``make signoff`` ran the same command with ``--jobs 8`` on the final netlist of release run ``release-5835244``, whose ``scan_en`` tree and hold buffers differ from those above, and passed::
+
+  SCAN_CAPTURE PASS: 16 patterns per clock, 14442 scan flops, 260 masked after clk_core captures, 457984 unloaded bits compared, 0 mismatches, 1335 s
+
+It found the same chains, clocks, gates and masked registers, and 1,575 gated flip-flops whose D differed from SI only while their gate was shut, with the same 16 clock gates that would hide a stuck SE.
+
 Stuck scan enables that the patterns miss
 -----------------------------------------
 
@@ -122,4 +128,4 @@ Not checked
 - The simulation has no delays, so the timing of ``scan_en`` into SE pins and clock gates in the capture cycle is left to the ``capture`` mode of static timing.
 - The flip-flops and gates listed above, the masked SRAM data registers among them, can hide a stuck SE from this check.
 - The SRAM macros and the reset synchronizer flip-flops are not in any chain, and their capture is not checked.
-- The three faulty copies ran with two patterns for each clock, not the default 16.
+- The three faulty copies were made from the final netlist of ``route-k9-r9`` and ran with two patterns for each clock, not the default 16.
