@@ -107,7 +107,15 @@ routed cell area                       17,771.5 um2          17,588.1 um2       
 The ``func`` setup floor is missed by 9.6 ps.
 The worst path is now ``g_lane[4].u_lane.z_pos[0]`` to ``dz_abs[14]`` in lane 4, and in release 2.0 it was ``g_lane[0].u_lane.g_pipe[1]`` to ``weight_part_1[19]``.
 The planned ``scan_en`` tree enters in the placement's repair step, so legalization, the clock tree and both routers work on a different netlist from there on, although global placement is the same. The global-route estimate of ``func`` setup was close to 2.0's (-9.8 ps against -10.9 ps), and the detailed route came out 9.6 ps worse after extraction.
-The timing ECO mends setup only below its 5 ps margin, so it left +8.9 ps as it was. Restoring the floor needs an ECO pass with a setup target at 2.0's margin on this routed database, which this run did not make.
+The timing ECO mends setup only below its 5 ps margin, so it left +8.9 ps as it was. After the run, a trial of the ECO stage with a 20 ps setup target (and its stop rule at that target) ran on a copy of this run's routed database, outside the build, and was not kept::
+
+  eco: pass 1   func  setup      8.9 ps, hold and removal      5.7 ps
+  eco: repaired 1 func  setup     21.2 ps, hold and removal      5.7 ps
+  eco: pass 2   func  setup     10.4 ps, hold and removal      5.7 ps
+  eco: pass 3   func  setup     11.1 ps, hold and removal      5.7 ps
+  eco: misses left after 2 passes
+
+The repair's estimate, with the edited nets unwired, was 10 ps better than the extracted result each time, so a larger margin alone does not restore the floor. The lane 4 path needs a fix of its own, for example a later clock on ``dz_abs`` as the top partial products have.
 The ``func`` hold floor is kept to within 0.02 ps, and the worst hold and removal over all modes is 0.5 ps better, because the worst removal, now on ``rst_rx_n`` in ``shift`` and ``capture``, is +9.6 ps against 2.0's +6.4 ps on ``rst_core_n``.
 
 The clock report gives 0.461 ns of mean late arrival over 13,817 ``clk_core`` register clock pins and 0.174 ns over 640 of ``clk_rx``.

@@ -81,7 +81,7 @@ Closed in release 2.1:
 
 Open:
 
-- `func` setup at SS is +8.9 ps, 9.6 ps below release 2.0's +18.5 ps, which this release was to keep as its floor. The planned `scan_en` tree changes the netlist from the placement's repair step on, the detailed route came out 9.6 ps worse on a lane 4 path, and the timing ECO acts only below 5 ps. An ECO pass with a setup target at the floor, on the routed database, is the next step (`runs/release_5835244.rst`). `func` hold at FF (+6.9 ps) and the worst hold and removal over all modes (+6.9 ps against +6.4) are kept.
+- `func` setup at SS is +8.9 ps, 9.6 ps below release 2.0's +18.5 ps, which this release was to keep as its floor. The planned `scan_en` tree changes the netlist from the placement's repair step on, the detailed route came out 9.6 ps worse on a lane 4 path, and the timing ECO acts only below 5 ps. A trial ECO with a 20 ps setup target on a copy of the routed database reached only +11.1 ps after extraction (its own estimate said +21.2 ps), so the lane 4 path needs a fix of its own, such as a later clock on `dz_abs` (`runs/release_5835244.rst`). `func` hold at FF (+6.9 ps) and the worst hold and removal over all modes (+6.9 ps against +6.4) are kept.
 - the capture simulation cannot see a stuck SE at 1,575 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 16 of the 90 clock gates; its three faulty netlists were made from release 2.0's final netlist and ran with two patterns for each clock (`runs/scan_capture.rst`).
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
 - a comment in `flow/post_grt.tcl` describes the first attempt's stop as one pin that two buffers did not lift, while the run record shows two different pins in the two rounds.
