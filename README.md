@@ -86,7 +86,7 @@ Open:
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
 - a comment in `flow/post_grt.tcl` describes the first attempt's stop as one pin that two buffers did not lift, while the run record shows two different pins in the two rounds.
 - detailed routing peaks at 43.0 GB (41.0 GiB of the machine's 47 GiB) on 7 threads, 1 h 15 min, above the 40 GB aimed at. The memory is the router's own live data, and no allocator setting on this machine lowers it, so nothing else can run beside the stage.
-- CI takes about the 20 minutes aimed at, and not always less: 20 min 50 s on a clean clone of commit e06015a with an empty HOME beside the release run's first stages, and 19 min 34 s for 2.0's commit 3f42833 with nothing beside it. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
+- CI takes about the 20 minutes aimed at, and not always less: 20 min 50 s on a clean clone of commit e06015a with an empty HOME beside the release run's first stages, 20 min 52 s on commit 1cdebd1 beside an ECO trial, and 19 min 34 s for 2.0's commit 3f42833 with nothing beside it. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
 - the cell count is about 114,000 after synthesis against the planned 50,000, at K = 9.
 
 ## Building and testing
