@@ -304,11 +304,16 @@ The stage keeps the installed allocator, and nothing else runs beside it.
 
 The timing ECO (``flow/eco.tcl``) is a stage of the build. It reads ``5_route_drt.odb`` and writes ``5_route.odb``, so that it can run again.
 It extracts the routed wires with the kit's rules, as sign-off does, and times the three modes at both corners.
-When nothing misses, it keeps the database as it is and says so in ``eco.rpt``.
-Otherwise it repairs slew and capacitance, then setup with a 5 ps margin, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
-The repair times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back. On run ``route-k9-r6-skew`` they took back 22 ps of setup on the one path that the first pass had mended, and a third pass stopped with RSZ-0074 in its slew repair, so the stage stops after two passes.
-Setup is mended first by swapping RVT cells for their LVT versions. In the kit the two versions have the same pins and obstructions and differ only in their implant layers, so a swap needs no routing.
-Sizing and input swaps follow, and their nets keep their extracted wires while they are timed. No buffer is added for setup, because its new net would be timed without any wire.
+The stage holds the margins of the previous release as a floor. It aims at +24 ps of ``func`` setup, which is the floor of +18.5 ps with 5.5 ps for the edits that follow, and at +8 ps of hold and removal in every mode.
+It meets these targets first by threshold moves, which need no routing. In the kit the LVT and RVT versions of a cell have the same pins and obstructions and differ only in their implant layers, so a swap keeps every wire and is timed exactly on the extracted parasitics.
+Working from the worst endpoint, a setup move swaps a data cell of the path to LVT or the clock buffer of the capturing register to RVT. A hold move swaps a data cell to RVT or the clock buffer of the launching register to RVT.
+A move is kept only if it raises its endpoint, leaves the worst slack of its own check no lower, and keeps that of the other check at its value or its target. An endpoint that no move raises is left as it is.
+When nothing misses after the moves, the stage writes the database and says so in ``eco.rpt``.
+Otherwise it repairs slew and capacitance, then setup by sizing and input swaps, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+The resizer times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back. On run ``route-k9-r6-skew`` they took back 22 ps of setup on the one path that the first pass had mended, and a third pass stopped with RSZ-0074 in its slew repair, so the stage stops after two passes.
+On a copy of run ``release-5835244``'s routed database the resizer's own estimate was +21.2 ps of ``func`` setup where extraction gave +11.1 ps, and the threshold moves reached +24.1 ps with 15 setup and 7 hold swaps on the same database.
+No buffer is added for setup in the first pass, because its new net would be timed without any wire.
+Every net of a new, moved or resized cell is routed again, and so is a net that changed pins on a cell that stayed, since an input swap keeps the cell where it is but exchanges its nets.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.
 The nets are routed by windows, each the box of its nets' guides and two gcells more on each side, with the cells within 1 um of it kept as obstacles.
 The session's die grows from the window by whole gcells until it holds every kept cell: on run ``route-k9-r7`` a window whose die was the window itself, with 52 kept cells and taps outside it, made the router corrupt its heap on one thread and on four, and the same window routed clean with the grown die.

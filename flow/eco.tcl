@@ -73,76 +73,215 @@ sta::set_cmd_scene [sta::find_scene func_[lindex $corners 0]]
 read_sdc -mode func $::env(RESULTS_DIR)/5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc eco_worst {type} {
+proc eco_scenes {modes} {
+  if {$modes eq "*"} {
+    return [sta::get_scenes *]
+  }
+  return [sta::get_scenes -modes $modes *]
+}
+
+proc eco_worst {type {modes *}} {
   set worst 1e30
-  foreach scene [sta::get_scenes *] {
+  foreach scene [eco_scenes $modes] {
     set worst [expr {min($worst, [sta::worst_slack_scene $scene $type])}]
   }
   return $worst
 }
 
+# THRESHOLD MOVES
+# A swap between the LVT and RVT versions of a cell keeps its wires, so it
+# is timed exactly on the extracted parasitics. The resizer times each net
+# that it edits without wires instead: on a copy of run release-5835244's
+# routed database it estimated func setup at +21.2 ps, and extraction gave
+# +11.1 ps. So the setup and hold targets are met by swaps where they can
+# be, worst endpoint first. Data cells go to LVT for setup and to RVT for
+# hold, and the clock buffer of the capturing register (setup) or of the
+# launching one (hold) goes to RVT. A move is kept only if it raises its
+# endpoint, leaves the worst slack of its own check no lower, and keeps the
+# worst slack of the other check at its value or its target.
+proc eco_twin {inst vt} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_[LR]$} $name "_$vt" twin] || $twin eq $name} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+proc eco_clock_buffer {inst} {
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return [$driver getInst]
+      }
+    }
+  }
+  return NULL
+}
+
+proc eco_threshold_moves {type target other_target modes} {
+  set other [expr {$type eq "max" ? "min" : "max"}]
+  set property [expr {$type eq "max" ? "slack_max" : "slack_min"}]
+  set scenes [eco_scenes $modes]
+  set moves 0
+  set moved [dict create]
+  set left [dict create]
+  while {1} {
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay $type -scenes $scenes -slack_max $target \
+        -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      if {![dict exists $left [get_full_name [get_property $candidate endpoint]]]} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set endpoint [get_property $path_end endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    set start_inst [sta::sta_to_db_inst [[get_property $path_end startpoint] instance]]
+    set end_inst [sta::sta_to_db_inst [$endpoint instance]]
+
+    # Candidates, nearest the endpoint first
+    set vt [expr {$type eq "max" ? "L" : "R"}]
+    set candidates {}
+    foreach point [lreverse [get_property $path_end points]] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne $end_inst && [lsearch -exact $candidates $inst] < 0} {
+        lappend candidates $inst $vt
+      }
+    }
+    set clock_buffer [eco_clock_buffer [expr {$type eq "max" ? $end_inst : $start_inst}]]
+    if {$clock_buffer ne "NULL"} {
+      lappend candidates $clock_buffer R
+    }
+
+    set worst [eco_worst $type $modes]
+    set before [get_property $endpoint $property]
+    set other_before [eco_worst $other]
+    set kept 0
+    foreach {inst vt} $candidates {
+      set master [eco_twin $inst $vt]
+      if {$master eq "NULL" || [dict exists $moved [$inst getName]]} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set after [get_property $endpoint $property]
+      if {$after > $before + 0.05 && [eco_worst $type $modes] >= $worst
+          && [eco_worst $other] >= min($other_before, $other_target * 1e-12)} {
+        dict set moved [$inst getName] 1
+        incr moves
+        eco_note [format "%s %s: %s to %s, %.1f to %.1f ps" $type $endpoint_name \
+          [$inst getName] [$master getName] $before $after]
+        set kept 1
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {!$kept} {
+      eco_note [format "%s %s stays at %.1f ps, no threshold move raises it" $type $endpoint_name $before]
+      dict set left $endpoint_name 1
+    }
+  }
+  return $moves
+}
+
 # Instances as routed, to find every net that the edits touch. The LVT and
 # RVT versions of a cell differ only in their implant layers, so a swap
-# between them leaves every wire as it is.
+# between them leaves every wire as it is. An input swap or a removed
+# buffer keeps a cell in place but changes the nets on its pins.
 proc eco_footprint {inst} {
   set master [regsub {_[LR]$} [[$inst getMaster] getName] ""]
   return [list $master {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_connections {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
 }
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# TARGETS
+# The previous release's margins are the floor: func setup +18.5 ps at SS
+# and func hold +6.9 ps at FF. The setup target leaves 5.5 ps for the
+# edits that follow the moves. This session reads the worst func hold
+# 1.2 ps lower than sign-off on run release-5835244, and the removal of
+# the reset ports lower still, because the port delays count from a mean
+# clock arrival that it takes again.
+set setup_target 24.0
+set hold_target 8.0
+
 # PASSES
 # Each pass times the routed database with the kit's extraction rules, as
-# the final report and sign-off use them, and stops when nothing misses.
-# The edited nets are timed without wires until they are routed, and on run
-# route-k9-r6-skew their wires took 3.3 ps of setup back, so each repair
-# keeps a 5 ps setup margin and the next pass judges the routed result.
-# A third pass on run route-k9-r6-skew stopped in its slew repair with
-# RSZ-0074 (a net's global route reached only one of its two pins after the
-# second window routing), so the stage stops after two.
+# the final report and sign-off use them, moves thresholds, and stops when
+# nothing misses. The edited nets are timed without wires until they are
+# routed, and on run route-k9-r6-skew their wires took 3.3 ps of setup
+# back, so the next pass judges the routed result. A third pass on run
+# route-k9-r6-skew stopped in its slew repair with RSZ-0074 (a net's global
+# route reached only one of its two pins after the second window routing),
+# so the stage stops after two.
 set max_passes 2
-set setup_margin 5.0
 set source 5_route_drt
 for {set pass 1} {1} {incr pass} {
   eco_extract $source
   eco_summary "pass $pass"
-  set worst_setup [eco_worst max]
+  set moves [eco_threshold_moves max $setup_target $hold_target func]
+  incr moves [eco_threshold_moves min $hold_target $setup_target *]
+  if {$moves > 0} {
+    eco_summary "moved $pass"
+  }
+  set worst_setup [eco_worst max func]
   set worst_hold [eco_worst min]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$worst_setup >= 0 && $worst_hold >= 0 && $electrical == 0} {
-    if {$pass == 1} {
+  if {$worst_setup >= $setup_target * 1e-12 && [eco_worst max] >= 0 && $worst_hold >= 0 && $electrical == 0} {
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    if {$pass == 1 && $moves == 0} {
       eco_note "nothing to mend, the routed database is kept as it is"
-      write_db $::env(RESULTS_DIR)/5_route.odb
     } else {
-      eco_note "clean after [expr {$pass - 1}] passes"
+      eco_note "targets met in pass $pass, with $moves threshold moves in it"
     }
     break
   }
   if {$pass > $max_passes} {
+    write_db $::env(RESULTS_DIR)/5_route.odb
     eco_note "misses left after $max_passes passes"
     break
   }
 
   set routed [dict create]
+  set connected [dict create]
   foreach inst [$block getInsts] {
     dict set routed [$inst getName] [eco_footprint $inst]
+    dict set connected [$inst getName] [eco_connections $inst]
   }
   remove_fillers
   global_route -start_incremental
 
   # REPAIR
-  # Setup is mended by threshold swaps first, which need no routing, then
-  # by sizing and input swaps, whose nets keep their extracted wires. From
-  # the second pass on, buffers are allowed as well, since the pass after
-  # times their wires. A 3 ps hold margin covers only the edited nets.
+  # What the moves leave is mended by sizing and input swaps, and from the
+  # second pass on by buffers as well, since the pass after times their
+  # wires. A 3 ps hold margin covers only the edited nets.
   repair_design
-  if {$worst_setup < $setup_margin * 1e-12} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -verbose
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -verbose
+  if {$worst_setup < $setup_target * 1e-12} {
+    repair_timing -setup -setup_margin $setup_target -sequence sizeup,swap -verbose
     if {$pass > 1} {
-      repair_timing -setup -setup_margin $setup_margin -verbose
+      repair_timing -setup -setup_margin $setup_target -verbose
     }
   }
   repair_timing -hold -hold_margin 3
@@ -167,7 +306,22 @@ for {set pass 1} {1} {incr pass} {
   # CHANGED NETS
   set changed [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $routed [$inst getName]] && [dict get $routed [$inst getName]] eq [eco_footprint $inst]} {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [eco_footprint $inst]} {
+      foreach before [dict get $connected $name] after [eco_connections $inst] {
+        if {$before eq $after} {
+          continue
+        }
+        foreach net_name [list $before $after] {
+          if {$net_name eq ""} {
+            continue
+          }
+          set net [$block findNet $net_name]
+          if {$net != "NULL" && ![$net isSpecial]} {
+            dict set changed $net_name 1
+          }
+        }
+      }
       continue
     }
     foreach iterm [$inst getITerms] {
