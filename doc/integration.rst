@@ -5,8 +5,8 @@ The block is the multi-vertex fitter of one Level-1 track trigger processor, bui
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
 It holds eight SRAM macros and 133,101 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-These notes describe release 2.1, commit 5835244.
-The figures come from its release run ``release-5835244``, a ``make signoff`` from a clean checkout of that commit, and from the whole sign-off run in it, unless another run is named.
+These notes describe release 2.1, commit 51fc69d.
+The figures come from its release run ``release-51fc69d``, a ``make signoff`` of that commit in the clone of the earlier release run ``release-5835244``, which had built every stage up to detailed routing from a clean checkout, and from the whole sign-off run in it, unless another run is named.
 The whole sign-off run ended SIGNOFF PASS in the ``func``, ``shift`` and ``capture`` modes, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
@@ -174,13 +174,13 @@ The worst slack of each port group in mission mode (ns, setup at SS and hold at 
 =========================  ==========  ==========
 ports                      setup       hold
 =========================  ==========  ==========
-``rx_valid``               +1.922      +0.021
+``rx_valid``               +1.921      +0.021
 ``rx_data``                +1.898      +0.009
-``out_ready``              +0.137      +0.084
-``out_valid``              +0.294      +0.070
-``out_data``               +0.449      +0.045
+``out_ready``              +0.138      +0.084
+``out_valid``              +0.293      +0.070
+``out_data``               +0.448      +0.045
 ``scan_in``                +0.896      not checked
-``rst_core_n``             +0.836      not checked
+``rst_core_n``             +0.812      not checked
 =========================  ==========  ==========
 
 The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise and fall):
@@ -238,7 +238,7 @@ FF      0.208               0.103              0.218               -0.097
 
 ``scan_en`` drives one root buffer at its port, and a tree of 588 buffers reaches the 14,532 SE pins of scan flip-flops and clock gates at depths 5 to 7, planned by location in the flow. Its insertion delay from the port runs from 0.252 to 0.575 ns at SS and from 0.149 to 0.398 ns at FF, and the worst slew at an SE pin is 164 ps at SS (``make scan-en-report``).
 
-The shift mode has +0.912 ns of setup at SS, +0.007 ns of hold and +0.010 ns of removal at FF, and the capture mode the same worst figures, with +5.045 ns of setup at SS and +0.108 ns of hold at FF from ``scan_en`` to the SE pins (+0.313 ns of hold into the ``clk_rx`` flip-flops and +0.192 ns into the clock gates).
+The shift mode has +0.912 ns of setup at SS, +0.007 ns of hold and +0.010 ns of removal at FF, and the capture mode the same worst figures, with +5.046 ns of setup at SS and +0.108 ns of hold at FF from ``scan_en`` to the SE pins (+0.313 ns of hold into the ``clk_rx`` flip-flops and +0.192 ns into the clock gates).
 The scan shift simulation passes through all 12 chains, and the capture simulation passes with 16 random patterns for each clock (``runs/scan_capture.rst`` gives what it covers and what it misses).
 
 Hand-off views
@@ -285,11 +285,11 @@ Nothing fails in the whole sign-off run of the release. The items below are limi
 ======================  =======================================================  ====================================================
 item                    figure                                                   notes
 ======================  =======================================================  ====================================================
-setup margin            +8.9 ps at SS in func, from                              0.8% of the period, and 9.6 ps less than release
-                        ``g_lane[4].u_lane.z_pos[0]``                            2.0. TT and FF have +0.268 and +0.340 ns
-                        to ``dz_abs[14]``
-hold margin             +6.9 ps at FF, the same hold path in every mode,         the hold repair before routing keeps 5 ps, and
-                        and +9.6 ps of removal                                   the timing ECO 3 ps, on their own estimates
+setup margin            +24.1 ps at SS in func, from                             2.0% of the period, and 5.6 ps more than release
+                        ``g_lane[1].u_lane.weight_shift_1[4]``                   2.0. TT and FF have +0.268 and +0.340 ns
+                        to ``weight_product[32]``
+hold margin             +7.4 ps at FF, the same scan hop in every mode,          the timing ECO aims at 8 ps on its own timing,
+                        and +10.0 ps of removal                                  which reads this hop at least 0.6 ps higher
 cell count              114,167 cells after synthesis, against about 50,000      at K = 9, and 133,101 in the hand-off netlist.
                         in the specification                                     The sign-off size check passes
 normalizer placement    registers centred at (86, 169) in the north column       about 67 um north and 36 um west of the inner

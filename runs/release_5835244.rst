@@ -143,3 +143,5 @@ Not run
 - The resident memory of detailed routing was not sampled during the run, so only its peak is known.
 - The three faulty netlists of the capture simulation were made from the final netlist of ``route-k9-r9``, not from this run's, and ran with two patterns for each clock (``runs/scan_capture.rst``).
 - CI ran on commit e06015a with an empty HOME beside the first attempt and passed in 20 min 50 s. It was not run on the later commits, which change no stage that CI runs.
+
+Release 2.1 was cut again from commit 51fc69d, whose timing ECO meets the setup floor by threshold swaps. Its run ``release-51fc69d`` resumed this run's build from the ECO stage (``release_51fc69d.rst``).

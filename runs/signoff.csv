@@ -6,11 +6,11 @@ mvf_fitter,core_area_um2,61241.6
 mvf_fitter,die_area_um2,62337.7
 mvf_fitter,excepted_endpoints,504
 mvf_fitter,exceptions,25
-mvf_fitter,hold_slack_ns,0.006861
+mvf_fitter,hold_slack_ns,0.007382
 mvf_fitter,max_delays_ns,1.176
 mvf_fitter,period_ns,1.176
-mvf_fitter,power_mw,70.4402
-mvf_fitter,setup_slack_ns,0.008934
+mvf_fitter,power_mw,70.4393
+mvf_fitter,setup_slack_ns,0.024054
 mvf_fitter,synth_cells,114167
 mvf_fitter,timed_endpoints,102725
 mvf_fitter,wire_length_um,587465

@@ -4,18 +4,18 @@
 It takes events of up to 192 tracks from the link on `clk_rx`, runs six iterations of deterministic annealing in z over K = 9 vertex lanes on `clk_core`, and sends vertex records and per-track association words on a valid/ready stream.
 It is one flat block on ASAP7 with the SLVT cells removed, at 850 MHz, with eight SRAM macros on an L-shaped outline whose northeast corner is left free for the chip's timing receiver.
 
-![routed layout](runs/release_5835244.png)
+![routed layout](runs/release_51fc69d.png)
 
-The picture is the final database of the release run of 2.1, `release-5835244`, drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the shared delay line of the track's attributes and the normalizer's registers in black, the FIFO and ingest in navy, other cells in light grey, and the notch empty.
+The picture is the final database of the release run of 2.1, `release-51fc69d`, drawn by `flow/layout_picture.py`: SRAMs in dark grey (weight store in mirrored pairs along the south edge, track store on the west edge), each lane's registers in its own colour across both arms of the L, the shared delay line of the track's attributes and the normalizer's registers in black, the FIFO and ingest in navy, other cells in light grey, and the notch empty.
 
 ## Releases
 
-**Release 2.1** (commit 5835244) is the signed-off release. It adds the scan capture cycle to sign-off and hands the chip what its test team needs: the `capture` constraint mode (both clocks at the tester's 10 ns in phase, `test_mode` held at 1, `scan_en` timed from its port to all 14,532 SE pins of scan flip-flops and clock gates, every port budgeted at 4.0 ns into both clocks), a planned `scan_en` buffer tree in place of the 67-stage chain that the general repair had built, the flow's repair of all three modes, a capture simulation of the final netlist, a chain description, and a `capture` SDC and Liberty view with the `scan_en` arcs. Function, RTL, ports, pins and outline are those of release 2.0, and the locked testbench is unchanged.
-`make signoff SIGNOFF_FLAGS=--record` built a clean checkout with an empty `build/` (run `release-5835244`, `runs/release_5835244.rst`) in two calls in one session, because the first, on commit e06015a, stopped in the pass after global routing on a rule that the released commit corrects. The second call rebuilt global routing and every stage after it, and ended SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF with every own check. The run with the release bars (`signoff run --release`) passed too.
+**Release 2.1** (commit 51fc69d) is the signed-off release. It adds the scan capture cycle to sign-off and hands the chip what its test team needs: the `capture` constraint mode (both clocks at the tester's 10 ns in phase, `test_mode` held at 1, `scan_en` timed from its port to all 14,532 SE pins of scan flip-flops and clock gates, every port budgeted at 4.0 ns into both clocks), a planned `scan_en` buffer tree in place of the 67-stage chain that the general repair had built, the flow's repair of all three modes, a capture simulation of the final netlist, a chain description, and a `capture` SDC and Liberty view with the `scan_en` arcs. Function, RTL, ports, pins and outline are those of release 2.0, and the locked testbench is unchanged.
+The first cut of 2.1, commit 5835244, was built by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty `build/` (run `release-5835244`, `runs/release_5835244.rst`) and ended SIGNOFF PASS in all three modes, but its `func` setup was 9.6 ps below release 2.0's floor. Commit 51fc69d changes only the timing ECO among the flow's inputs: it meets a +24 ps `func` setup target and a +8 ps hold target first by LVT/RVT swaps, which keep every wire and are timed exactly on the extracted parasitics. `make signoff SIGNOFF_FLAGS=--record` at 51fc69d in the same clone (run `release-51fc69d`, `runs/release_51fc69d.rst`) rebuilt the ECO and everything after it, as the stage stamps follow the content of the inputs, and ended SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF with every own check. The run with the release bars (`signoff run --release`) passed too.
 
 **Release 2.0** (commit d739149, run `release-d739149`, `runs/release_d739149.rst`) and **release 1.1** (commit 008505a, run `release-008505a`) were signed off the same way in the `func` and `shift` modes and stay buildable from their commits (see Building and testing). Release 1.0 was cut from run `route-k9-r6-skew` (commit 3b2c577).
 
-| figure | release 2.0 (`release-d739149`) | release 2.1 (`release-5835244`) |
+| figure | release 2.0 (`release-d739149`) | release 2.1 (`release-51fc69d`) |
 | --- | --- | --- |
 | constraint modes in sign-off | `func`, `shift` | `func`, `shift`, `capture` |
 | timed endpoints over the modes (sign-off) | 58,792 | 102,725 |
@@ -27,22 +27,22 @@ The picture is the final database of the release run of 2.1, `release-5835244`, 
 | die area | 62,338 um2 | 62,338 um2, the same outline and pins |
 | power on the workload at SS | 70.4 mW (estimate) | 70.4 mW (estimate) |
 | LVT share of cell area, without fill, decap and taps | 38.8% | 39.2% |
-| `func` setup at SS, sign-off | +18.5 ps | +8.9 ps (9.6 ps less) |
-| `func` hold at FF, sign-off | +6.9 ps | +6.9 ps (0.02 ps less) |
-| worst hold and removal over all modes, sign-off | +6.4 ps (removal in `shift`) | +6.9 ps (hold, the same path in every mode; removal +9.6 ps) |
+| `func` setup at SS, sign-off | +18.5 ps | +24.1 ps (5.6 ps more) |
+| `func` hold at FF, sign-off | +6.878 ps | +7.382 ps (0.5 ps more) |
+| worst hold and removal over all modes, sign-off | +6.4 ps (removal in `shift`) | +7.4 ps (hold, the same scan hop in every mode; removal +10.0 ps) |
 | detailed routing, 7 threads | 1 h 17 min 28 s, peak 43.6 GB | 1 h 14 min 50 s, peak 43.0 GB |
-| clean `make signoff` | 3 h 2 min 56 s in one session | 3 h 58 min in two calls in one session: 1 h 12 min to the stop, and 2 h 46 min from global routing on |
+| clean `make signoff` | 3 h 2 min 56 s in one session | 3 h 58 min in two calls for the first cut (1 h 12 min to a stop, and 2 h 46 min from global routing on), then 55 min 17 s from the ECO on at 51fc69d |
 
 ## Targets and results of release 2.1
 
-Sign-off figures come from the whole `signoff run ... --record` in the three modes at SS, TT and FF in the release run `release-5835244`. The report excerpt is `runs/release_5835244_reports.rst`, and the runs table is `runs/runs.rst`.
+Sign-off figures come from the whole `signoff run ... --record` in the three modes at SS, TT and FF in the release run `release-51fc69d`. The report excerpt is `runs/release_51fc69d_reports.rst`, and the runs table is `runs/runs.rst`. Figures that the ECO does not touch (the `scan_en` tree, the clock report) are the same as in `release-5835244`, and were read again in `release-51fc69d`.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clk_core setup at SS, extracted | >= 0 | +0.0089 ns func (TT +0.268, FF +0.340) | sign-off |
-| hold at SS, TT and FF, extracted | >= 0 | +0.0069 ns worst over the three modes (FF, the same hold path in each), removal +0.0096 ns | sign-off |
+| clk_core setup at SS, extracted | >= 0 | +0.0241 ns func (TT +0.268, FF +0.340) | sign-off |
+| hold at SS, TT and FF, extracted | >= 0 | +0.0074 ns worst over the three modes (FF, the same scan hop in each), removal +0.0100 ns | sign-off |
 | shift mode at 100 MHz | setup, hold and removal >= 0 | setup +0.912 ns, hold +0.007 ns, removal +0.010 ns | sign-off |
-| capture mode at 100 MHz | setup, hold and removal >= 0 | setup +0.912 ns, hold +0.007 ns, removal +0.010 ns; `scan_en` to SE pins setup +5.045 ns at SS and hold +0.108 ns at FF, into both clocks and the clock gates | sign-off, `make reports` |
+| capture mode at 100 MHz | setup, hold and removal >= 0 | setup +0.912 ns, hold +0.007 ns, removal +0.010 ns; `scan_en` to SE pins setup +5.046 ns at SS and hold +0.108 ns at FF, into both clocks and the clock gates | sign-off, `make reports` |
 | `scan_en` tree | planned, slew within Liberty | 588 buffers, insertion 0.252 to 0.575 ns at SS and 0.149 to 0.398 ns at FF, worst SE slew 164 ps at SS | `make scan-en-report` |
 | clk_core insertion, port-register skew | port budgets from the mean arrival | 0.430 ns mean at SS, port registers within 15.1 ps (sign-off); 0.461 ns late (own report) | sign-off, `scripts/clock_report.tcl` |
 | clk_rx insertion, port-register skew | as above | 0.160 ns mean at SS, within 13.7 ps (sign-off); 0.174 ns late (own report) | as above |
@@ -69,7 +69,7 @@ Sign-off figures come from the whole `signoff run ... --record` in the three mod
 
 ## Status
 
-Release 2.1 is signed off. Its release run, the views and the reports are recorded in `runs/release_5835244.rst`, and the integration notes give its outline, pins, supply, clocks, port budgets, the scan protocol with the `scan_en` window at the clock pins, and the views.
+Release 2.1 is signed off, and every margin of release 2.0 is kept. Its release run, the views and the reports are recorded in `runs/release_51fc69d.rst`, and the integration notes give its outline, pins, supply, clocks, port budgets, the scan protocol with the `scan_en` window at the clock pins, and the views.
 
 Closed in release 2.1:
 
@@ -77,11 +77,14 @@ Closed in release 2.1:
 - `scan_en` timed to every SE pin at SS, TT and FF, and its buffer tree planned by location from the SE pins that the flow finds on the port's net (`flow/scan_enable_tree.tcl`, `make scan-en-report`),
 - the capture simulation of the final netlist, 16 random patterns for each capture clock, seen to fail on three faulty netlists (`scripts/scan_capture.py`, `runs/scan_capture.rst`),
 - the test hand-off: the chain description, the `capture` SDC and a `capture` Liberty view for each corner, which `make check-views` covers and was seen to fail on a description with two cells swapped (`runs/test_views.rst`),
-- the pass after global routing no longer stops when a round of scan hop buffers leaves as many pins under its margin as the round before, which stopped the first attempt of the release run (`runs/release_5835244.rst`).
+- the pass after global routing no longer stops when a round of scan hop buffers leaves as many pins under its margin as the round before, which stopped the first attempt of the release run (`runs/release_5835244.rst`),
+- release 2.0's floors: `func` setup +24.1 ps at SS against +18.5 ps, `func` hold +7.382 ps at FF against +6.878 ps, and +7.4 ps worst over all hold and removal checks against +6.4 ps. The first cut missed the setup floor by 9.6 ps, and the timing ECO now meets its targets by threshold swaps timed on the extracted wires, 15 for setup and 7 for hold, where the resizer's estimate on unwired nets had been 10 ps too good (`runs/release_51fc69d.rst`, the specification, section Flow),
+- the timing ECO routes again the nets of a cell whose pins changed nets without the cell changing, which input swaps had left unrouted in a trial outside the build.
 
 Open:
 
-- `func` setup at SS is +8.9 ps, 9.6 ps below release 2.0's +18.5 ps, which this release was to keep as its floor. The planned `scan_en` tree changes the netlist from the placement's repair step on, the detailed route came out 9.6 ps worse on a lane 4 path, and the timing ECO acts only below 5 ps. A trial ECO with a 20 ps setup target on a copy of the routed database reached only +11.1 ps after extraction (its own estimate said +21.2 ps), so the lane 4 path needs a fix of its own, such as a later clock on `dz_abs` (`runs/release_5835244.rst`). `func` hold at FF (+6.9 ps) and the worst hold and removal over all modes (+6.9 ps against +6.4) are kept.
+- the release run of 51fc69d resumed the build of the first cut from its ECO stage. Every stage before it is that of `release-5835244`, built from a clean checkout whose flow inputs are the same as 51fc69d's, but no single call has built 51fc69d from an empty `build/`.
+- the timing ECO's own timing reads the worst `func` hold (a scan hop) at least 0.6 ps higher than sign-off, and the removal of the reset ports about 3.6 ps lower, so its +8 ps hold target is not a sign-off figure.
 - the capture simulation cannot see a stuck SE at 1,575 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 16 of the 90 clock gates; its three faulty netlists were made from release 2.0's final netlist and ran with two patterns for each clock (`runs/scan_capture.rst`).
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
 - a comment in `flow/post_grt.tcl` describes the first attempt's stop as one pin that two buffers did not lift, while the run record shows two different pins in the two rounds.
@@ -100,7 +103,7 @@ It runs the model tests and `signoff run --only lock,design,bench,coverage,mutan
 Other targets: `make eco` (the timing ECO on the routed database, part of the build), `make formal` (the proofs for the surviving mutants), `make reports RUN=NAME` (timing, IR and Vt-mix reports with an excerpt in `runs/`), `make check-views` (the hand-off views against each other and the L), `make views` (the hand-off GDS, LEF, Liberty at SS, TT and FF for `func` and `capture`, netlist, SPEF, SDCs and the scan chain description in `build/views`), `make scan-capture` (the capture simulation), `make scan-en-report` (the `scan_en` tree in `capture` at SS and FF), `make synth`, `make floorplan`, `make gplace`, `make dplace`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make place-timing`, `make check-floorplan`, `make own-checks`, `make power-sources` (the IR check's feed points, `signoff/power_sources.toml`), `make reset-xsim`, `make clean`.
 Every stage writes its database under `build/flow`, and a stage is rerun when the content of its inputs changes, so `make signoff` resumes from the last stage whose inputs are unchanged as long as `build/` is kept, also across sessions. `make stage-times` lists the time and peak memory of every step from its log.
 
-A release is built from its own commit in a checkout of its own with an empty `build/`, for example `git worktree add ../mvf-1.1 008505a` for release 1.1 or `git worktree add ../mvf-2.0 d739149` for release 2.0 or `git worktree add ../mvf-2.1 5835244` for release 2.1, then `make signoff SIGNOFF_FLAGS=--record` in that folder. Runs `release-008505a`, `release-d739149` and `release-5835244` did that.
+A release is built from its own commit in a checkout of its own with an empty `build/`, for example `git worktree add ../mvf-1.1 008505a` for release 1.1 or `git worktree add ../mvf-2.0 d739149` for release 2.0 or `git worktree add ../mvf-2.1 51fc69d` for release 2.1, then `make signoff SIGNOFF_FLAGS=--record` in that folder. Runs `release-008505a`, `release-d739149` and `release-5835244` did that, and run `release-51fc69d` resumed the last from its ECO stage.
 
 Tools that the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end), SymbiYosys with Yices (`make formal`), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest (which CI installs), and the ASAP7 platform of OpenROAD-flow-scripts.
 
