@@ -116,9 +116,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
-  # A pin that a hop buffer does not lift is left to the hold repair below.
-  # On the first build with the capture mode, one SI pin stayed under the
-  # margin after its second buffer.
+  # Pins still short after a round are left to the hold repair below. On
+  # the first build with the capture mode, rounds 2 and 3 each found one SI
+  # pin under the margin, a different one each time, because legalizing a
+  # round's buffers moved a hop that had passed.
   if {$round > 1 && [llength $short_hops] >= $previous_count} {
     puts "post_grt: the hop buffers of round [expr {$round - 1}] did not reduce the count, the hold repair takes the rest"
     break

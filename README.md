@@ -79,7 +79,8 @@ Closed in release 2.1:
 - the test hand-off: the chain description, the `capture` SDC and a `capture` Liberty view for each corner, which `make check-views` covers and was seen to fail on a description with two cells swapped (`runs/test_views.rst`),
 - the pass after global routing no longer stops when a round of scan hop buffers leaves as many pins under its margin as the round before, which stopped the first attempt of the release run (`runs/release_5835244.rst`),
 - release 2.0's floors: `func` setup +24.1 ps at SS against +18.5 ps, `func` hold +7.382 ps at FF against +6.878 ps, and +7.4 ps worst over all hold and removal checks against +6.4 ps. The first cut missed the setup floor by 9.6 ps, and the timing ECO now meets its targets by threshold swaps timed on the extracted wires, 15 for setup and 7 for hold, where the resizer's estimate on unwired nets had been 10 ps too good (`runs/release_51fc69d.rst`, the specification, section Flow),
-- the timing ECO routes again the nets of a cell whose pins changed nets without the cell changing, which input swaps had left unrouted in a trial outside the build.
+- the timing ECO routes again the nets of a cell whose pins changed nets without the cell changing, which input swaps had left unrouted in a trial outside the build,
+- the comment in `flow/post_grt.tcl` on the first attempt's stop now gives the two different pins of the two rounds. It was corrected after commit 51fc69d and changes no command, but its stamp makes a build at a later commit run global routing again.
 
 Open:
 
@@ -87,7 +88,6 @@ Open:
 - the timing ECO's own timing reads the worst `func` hold (a scan hop) at least 0.6 ps higher than sign-off, and the removal of the reset ports about 3.6 ps lower, so its +8 ps hold target is not a sign-off figure.
 - the capture simulation cannot see a stuck SE at 1,575 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 16 of the 90 clock gates; its three faulty netlists were made from release 2.0's final netlist and ran with two patterns for each clock (`runs/scan_capture.rst`).
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
-- a comment in `flow/post_grt.tcl` describes the first attempt's stop as one pin that two buffers did not lift, while the run record shows two different pins in the two rounds.
 - detailed routing peaks at 43.0 GB (41.0 GiB of the machine's 47 GiB) on 7 threads, 1 h 15 min, above the 40 GB aimed at. The memory is the router's own live data, and no allocator setting on this machine lowers it, so nothing else can run beside the stage.
 - CI takes about the 20 minutes aimed at, and not always less: 20 min 50 s on a clean clone of commit e06015a with an empty HOME beside the release run's first stages, 20 min 52 s on commit 1cdebd1 beside an ECO trial, and 19 min 34 s for 2.0's commit 3f42833 with nothing beside it. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
 - the cell count is about 114,000 after synthesis against the planned 50,000, at K = 9.
