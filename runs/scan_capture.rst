@@ -122,10 +122,24 @@ The lines before each verdict name the failing cells, for example::
 
 The gate's 175 mismatches are all ``open_value`` registers of track buffer 0, which took D although their gate was shut.
 
+The same three edits were made again on the final netlist of release run ``release-51fc69d``, where they also changed one line each, and each copy ran with the default 16 patterns for each clock and four parallel runs, three copies at once beside the views and the run with the release bars::
+
+  $PYTHON_EXE scripts/scan_capture.py core_flop_se.v <output> --jobs 4
+
+====================================================  ==========  =======================================================
+SE tied to 1 on                                       clock       result
+====================================================  ==========  =======================================================
+``\g_lane[0].u_lane.argument[6]$_SDFF_PP1_``          clk_core    ``SCAN_CAPTURE FAIL: 8 scan_out mismatches, 2440 s``
+``\u_fifo.write_bin[1]$_SDFFE_PN0P_``                 clk_rx      ``SCAN_CAPTURE FAIL: 7 scan_out mismatches, 2362 s``
+``\u_track_store.g_buffer[0].u_open_gate.u_icg``      clk_core    ``SCAN_CAPTURE FAIL: 1072 scan_out mismatches, 2277 s``
+====================================================  ==========  =======================================================
+
+Every mismatch of the two flip-flop copies is at the tied cell itself, and the 20 mismatches that the gate's run prints are all ``open_value`` registers of track buffer 0, as before.
+
 Not checked
 -----------
 
 - The simulation has no delays, so the timing of ``scan_en`` into SE pins and clock gates in the capture cycle is left to the ``capture`` mode of static timing.
 - The flip-flops and gates listed above, the masked SRAM data registers among them, can hide a stuck SE from this check.
 - The SRAM macros and the reset synchronizer flip-flops are not in any chain, and their capture is not checked.
-- The three faulty copies were made from the final netlist of ``route-k9-r9`` and ran with two patterns for each clock, not the default 16.
+- The three faulty copies of ``release-51fc69d``'s netlist are the same three cells as those of ``route-k9-r9``. Other cells, and a stuck SE at 0, were not tried.
