@@ -86,7 +86,7 @@ TT and FF keep +0.268 and +0.340 ns of ``func`` setup. The swaps change no wire 
 The clock report gives 0.461 ns of mean late arrival over 13,817 ``clk_core`` register clock pins and 0.174 ns over 640 of ``clk_rx``, as before.
 The capture simulation found the same lists as in ``release-5835244``: no scan flip-flop whose D never differed from its SI, 1,575 gated ones that differed only while their gate was shut, 16 of 90 clock gates that would hide a stuck SE, and 260 masked.
 
-The run with the release bars followed on the same database, beside the views and the first faulty capture simulations below::
+The run with the release bars followed on the same database, beside the views and two of the faulty capture simulations of ``scan_capture.rst``::
 
   signoff run signoff/mvf_fitter.toml --release --out build/signoff/release
   PASS  lock         3 of 3 items passed, 0 s
@@ -107,4 +107,4 @@ Not run
 
 - The stages up to detailed routing were not built again in this call. They are those of ``release-5835244``, whose inputs are unchanged at 51fc69d, and a clean checkout of 51fc69d builds them from the same files.
 - The memory of the run with the release bars was not measured.
-- CI was not run on a clean clone of 51fc69d before it landed. The commit changes only the ECO and the specification, which CI does not run.
+- CI was not run on a clean clone of 51fc69d itself, whose changes are in the ECO and the specification, which CI does not run. It passed on a clean clone of the later commit 5bbfa25 with an empty HOME in 20 min 21 s.

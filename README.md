@@ -89,7 +89,7 @@ Open:
 - the capture simulation cannot see a stuck SE at 1,575 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 16 of the 90 clock gates. Its three faulty netlists, made again from the release run's final netlist, fail with 16 patterns for each clock, but they tie the same three cells as the first copies (`runs/scan_capture.rst`).
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
 - detailed routing peaks at 43.0 GB (41.0 GiB of the machine's 47 GiB) on 7 threads, 1 h 15 min, above the 40 GB aimed at. The memory is the router's own live data, and no allocator setting on this machine lowers it, so nothing else can run beside the stage.
-- CI takes about the 20 minutes aimed at, and not always less: 20 min 50 s on a clean clone of commit e06015a with an empty HOME beside the release run's first stages, 20 min 52 s on commit 1cdebd1 beside an ECO trial, and 19 min 34 s for 2.0's commit 3f42833 with nothing beside it. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
+- CI takes about the 20 minutes aimed at, and not always less: 20 min 21 s on a clean clone of commit 5bbfa25 with an empty HOME beside the clock tree and global routing of another build, 20 min 52 s on commit 1cdebd1 beside an ECO trial, and 19 min 34 s for 2.0's commit 3f42833 with nothing beside it. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization.
 - the cell count is about 114,000 after synthesis against the planned 50,000, at K = 9.
 
 ## Building and testing
