@@ -4,6 +4,7 @@ Release run of 51fc69d
 Run ``release-51fc69d`` is the release run of 2.1. Release run ``release-5835244`` had signed off the ``capture`` mode but left ``func`` setup at +8.9 ps, 9.6 ps below release 2.0's floor of +18.5 ps, and ``func`` hold at FF 0.02 ps below 2.0's +6.878 ps.
 Commit 51fc69d changes only the timing ECO (``flow/eco.tcl``) among the flow's inputs, so the build of ``release-5835244`` was resumed in its own clone with ``make signoff SIGNOFF_FLAGS=--record`` at 51fc69d. The stage stamps follow the content of the inputs, and the call rebuilt the ECO, the final database and the GDS, then ran the whole sign-off command and every own check.
 Every stage up to detailed routing is that of ``release-5835244`` (``release_5835244.rst``), which built them from a clean checkout with an empty ``build/``.
+A second clone of 51fc69d with an empty ``build/`` then built everything in one call (run ``clean-51fc69d``, section Clean build below), and every database from synthesis to the final one came out the same.
 
 Cause and fix
 -------------
@@ -102,9 +103,51 @@ Views and reports
 ``make reports RUN=release-51fc69d`` wrote ``release_51fc69d_reports.rst``, with the timing, IR-drop and Vt-mix excerpts and the ``capture`` rows, and ``make scan-en-report`` gave the ``scan_en`` tree figures of ``release_5835244.rst`` again, since the moves touched no cell of it.
 The layout picture ``release_51fc69d.png`` is drawn from the final database by ``flow/layout_picture.py``, and it is the same image as that of ``release-5835244``, since a threshold swap changes no shape.
 
+Clean build
+-----------
+
+Run ``clean-51fc69d`` is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 51fc69d with an empty ``build/``, beside the folder of the locked copies, in one call that ended with status 0 after 3 h 30 min 40 s. The steps took 2 h 50 min 53 s (``make stage-times``), with detailed routing at 1 h 18 min 55 s and 41.3 GiB.
+CI ran beside its clock tree and global routing, and the faulty capture simulations beside its synthesis and placement.
+
+Every stage repeated the resumed build exactly:
+
+=========================================  ====================================================
+result                                     against ``release-51fc69d``
+=========================================  ====================================================
+``1_synth.odb`` to ``4_cts.odb``           the same SHA-1 at every step
+``5_1_grt.odb``                            other bytes, the same log line for line, 48 bytes
+                                           shorter
+``5_route_drt.odb``, ``5_route.odb``       the same SHA-1
+``6_final.odb``, ``6_final.v``             the same SHA-1
+``6_final.gds``                            the same digest without its 186 date stamps
+                                           (``scripts/gds_digest.py``)
+``eco.rpt``                                the same lines
+detailed routing                           30,452, 3,063, 1,633, 20, 1, 1 and 0 violations
+``runs/signoff.csv``                       the same 15 figures
+=========================================  ====================================================
+
+The global-route database differs in its bytes, but the routed database written from it is the same, so the difference is in data that detailed routing does not read.
+The sign-off run gave SIGNOFF PASS with 28 checks in ``func``, ``shift`` and ``capture``, with the same worst slacks at every corner, and every own check passed::
+
+  SIGNOFF PASS mvf_fitter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  check_vt: PASS, no SLVT instance
+  check_floorplan: PASS
+  SCAN_SHIFT PASS: 12 chains of 1203 to 1204 flops, 14442 scan flops, 25 s
+  SCAN_CAPTURE PASS: 16 patterns per clock, 14442 scan flops, 260 masked after clk_core captures, 457984 unloaded bits compared, 0 mismatches, 1179 s
+  RESET_XSIM PASS
+
+The run with the release bars on this build's database passed too::
+
+  signoff run signoff/mvf_fitter.toml --release --out build/signoff/release
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mvf_fitter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 25 min 14 s, beside the own checks.
+
 Not run
 -------
 
-- The stages up to detailed routing were not built again in this call. They are those of ``release-5835244``, whose inputs are unchanged at 51fc69d, and a clean checkout of 51fc69d builds them from the same files.
-- The memory of the run with the release bars was not measured.
+- The memory of the runs with the release bars was not measured.
+- The views, the reports and the ``scan_en`` report were not made again from the clean build, whose final database is the same file as that of ``release-51fc69d``.
 - CI was not run on a clean clone of 51fc69d itself, whose changes are in the ECO and the specification, which CI does not run. It passed on a clean clone of the later commit 5bbfa25 with an empty HOME in 20 min 21 s.

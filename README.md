@@ -11,7 +11,7 @@ The picture is the final database of the release run of 2.1, `release-51fc69d`, 
 ## Releases
 
 **Release 2.1** (commit 51fc69d) is the signed-off release. It adds the scan capture cycle to sign-off and hands the chip what its test team needs: the `capture` constraint mode (both clocks at the tester's 10 ns in phase, `test_mode` held at 1, `scan_en` timed from its port to all 14,532 SE pins of scan flip-flops and clock gates, every port budgeted at 4.0 ns into both clocks), a planned `scan_en` buffer tree in place of the 67-stage chain that the general repair had built, the flow's repair of all three modes, a capture simulation of the final netlist, a chain description, and a `capture` SDC and Liberty view with the `scan_en` arcs. Function, RTL, ports, pins and outline are those of release 2.0, and the locked testbench is unchanged.
-The first cut of 2.1, commit 5835244, was built by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty `build/` (run `release-5835244`, `runs/release_5835244.rst`) and ended SIGNOFF PASS in all three modes, but its `func` setup was 9.6 ps below release 2.0's floor. Commit 51fc69d changes only the timing ECO among the flow's inputs: it meets a +24 ps `func` setup target and a +8 ps hold target first by LVT/RVT swaps, which keep every wire and are timed exactly on the extracted parasitics. `make signoff SIGNOFF_FLAGS=--record` at 51fc69d in the same clone (run `release-51fc69d`, `runs/release_51fc69d.rst`) rebuilt the ECO and everything after it, as the stage stamps follow the content of the inputs, and ended SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF with every own check. The run with the release bars (`signoff run --release`) passed too.
+The first cut of 2.1, commit 5835244, was built by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty `build/` (run `release-5835244`, `runs/release_5835244.rst`) and ended SIGNOFF PASS in all three modes, but its `func` setup was 9.6 ps below release 2.0's floor. Commit 51fc69d changes only the timing ECO among the flow's inputs: it meets a +24 ps `func` setup target and a +8 ps hold target first by LVT/RVT swaps, which keep every wire and are timed exactly on the extracted parasitics. `make signoff SIGNOFF_FLAGS=--record` at 51fc69d in the same clone (run `release-51fc69d`, `runs/release_51fc69d.rst`) rebuilt the ECO and everything after it, as the stage stamps follow the content of the inputs, and ended SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF with every own check. The run with the release bars (`signoff run --release`) passed too. A clean `make signoff SIGNOFF_FLAGS=--record` of 51fc69d in a fresh clone with an empty `build/` (run `clean-51fc69d`) then built the same placed, routed and final databases, the same GDS apart from its date stamps and the same sign-off figures, and passed the same checks.
 
 **Release 2.0** (commit d739149, run `release-d739149`, `runs/release_d739149.rst`) and **release 1.1** (commit 008505a, run `release-008505a`) were signed off the same way in the `func` and `shift` modes and stay buildable from their commits (see Building and testing). Release 1.0 was cut from run `route-k9-r6-skew` (commit 3b2c577).
 
@@ -31,7 +31,7 @@ The first cut of 2.1, commit 5835244, was built by `make signoff SIGNOFF_FLAGS=-
 | `func` hold at FF, sign-off | +6.878 ps | +7.382 ps (0.5 ps more) |
 | worst hold and removal over all modes, sign-off | +6.4 ps (removal in `shift`) | +7.4 ps (hold, the same scan hop in every mode; removal +10.0 ps) |
 | detailed routing, 7 threads | 1 h 17 min 28 s, peak 43.6 GB | 1 h 14 min 50 s, peak 43.0 GB |
-| clean `make signoff` | 3 h 2 min 56 s in one session | 3 h 58 min in two calls for the first cut (1 h 12 min to a stop, and 2 h 46 min from global routing on), then 55 min 17 s from the ECO on at 51fc69d |
+| clean `make signoff` | 3 h 2 min 56 s in one session | 3 h 30 min 40 s in one call (`clean-51fc69d`), and 55 min 17 s from the ECO on in the first cut's clone |
 
 ## Targets and results of release 2.1
 
@@ -79,12 +79,12 @@ Closed in release 2.1:
 - the test hand-off: the chain description, the `capture` SDC and a `capture` Liberty view for each corner, which `make check-views` covers and was seen to fail on a description with two cells swapped (`runs/test_views.rst`),
 - the pass after global routing no longer stops when a round of scan hop buffers leaves as many pins under its margin as the round before, which stopped the first attempt of the release run (`runs/release_5835244.rst`),
 - release 2.0's floors: `func` setup +24.1 ps at SS against +18.5 ps, `func` hold +7.382 ps at FF against +6.878 ps, and +7.4 ps worst over all hold and removal checks against +6.4 ps. The first cut missed the setup floor by 9.6 ps, and the timing ECO now meets its targets by threshold swaps timed on the extracted wires, 15 for setup and 7 for hold, where the resizer's estimate on unwired nets had been 10 ps too good (`runs/release_51fc69d.rst`, the specification, section Flow),
+- one clean `make signoff` of 51fc69d from an empty `build/`, which repeated the resumed build's databases exactly (`runs/release_51fc69d.rst`, section Clean build),
 - the timing ECO routes again the nets of a cell whose pins changed nets without the cell changing, which input swaps had left unrouted in a trial outside the build,
 - the comment in `flow/post_grt.tcl` on the first attempt's stop now gives the two different pins of the two rounds. It was corrected after commit 51fc69d and changes no command, but its stamp makes a build at a later commit run global routing again.
 
 Open:
 
-- the release run of 51fc69d resumed the build of the first cut from its ECO stage. Every stage before it is that of `release-5835244`, built from a clean checkout whose flow inputs are the same as 51fc69d's, but no single call has built 51fc69d from an empty `build/`.
 - the timing ECO's own timing reads the worst `func` hold (a scan hop) at least 0.6 ps higher than sign-off, and the removal of the reset ports about 3.6 ps lower, so its +8 ps hold target is not a sign-off figure.
 - the capture simulation cannot see a stuck SE at 1,575 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 16 of the 90 clock gates. Its three faulty netlists, made again from the release run's final netlist, fail with 16 patterns for each clock, but they tie the same three cells as the first copies (`runs/scan_capture.rst`).
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail.
@@ -103,7 +103,7 @@ It runs the model tests and `signoff run --only lock,design,bench,coverage,mutan
 Other targets: `make eco` (the timing ECO on the routed database, part of the build), `make formal` (the proofs for the surviving mutants), `make reports RUN=NAME` (timing, IR and Vt-mix reports with an excerpt in `runs/`), `make check-views` (the hand-off views against each other and the L), `make views` (the hand-off GDS, LEF, Liberty at SS, TT and FF for `func` and `capture`, netlist, SPEF, SDCs and the scan chain description in `build/views`), `make scan-capture` (the capture simulation), `make scan-en-report` (the `scan_en` tree in `capture` at SS and FF), `make synth`, `make floorplan`, `make gplace`, `make dplace`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make place-timing`, `make check-floorplan`, `make own-checks`, `make power-sources` (the IR check's feed points, `signoff/power_sources.toml`), `make reset-xsim`, `make clean`.
 Every stage writes its database under `build/flow`, and a stage is rerun when the content of its inputs changes, so `make signoff` resumes from the last stage whose inputs are unchanged as long as `build/` is kept, also across sessions. `make stage-times` lists the time and peak memory of every step from its log.
 
-A release is built from its own commit in a checkout of its own with an empty `build/`, for example `git worktree add ../mvf-1.1 008505a` for release 1.1 or `git worktree add ../mvf-2.0 d739149` for release 2.0 or `git worktree add ../mvf-2.1 51fc69d` for release 2.1, then `make signoff SIGNOFF_FLAGS=--record` in that folder. Runs `release-008505a`, `release-d739149` and `release-5835244` did that, and run `release-51fc69d` resumed the last from its ECO stage.
+A release is built from its own commit in a checkout of its own with an empty `build/`, for example `git worktree add ../mvf-1.1 008505a` for release 1.1 or `git worktree add ../mvf-2.0 d739149` for release 2.0 or `git worktree add ../mvf-2.1 51fc69d` for release 2.1, then `make signoff SIGNOFF_FLAGS=--record` in that folder. Runs `release-008505a`, `release-d739149`, `release-5835244` and `clean-51fc69d` did that, and run `release-51fc69d` resumed `release-5835244`'s build at 51fc69d from its ECO stage.
 
 Tools that the project needs, all as installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with its slang front end), SymbiYosys with Yices (`make formal`), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest (which CI installs), and the ASAP7 platform of OpenROAD-flow-scripts.
 
