@@ -78,7 +78,7 @@ Closed in release 2.1:
 - the capture simulation of the final netlist, 16 random patterns for each capture clock, seen to fail on three faulty netlists (`scripts/scan_capture.py`, `runs/scan_capture.rst`),
 - the test hand-off: the chain description, the `capture` SDC and a `capture` Liberty view for each corner, which `make check-views` covers and was seen to fail on a description with two cells swapped (`runs/test_views.rst`),
 - the pass after global routing no longer stops when a round of scan hop buffers leaves as many pins under its margin as the round before, which stopped the first attempt of the release run (`runs/release_5835244.rst`),
-- release 2.0's floors: `func` setup +24.1 ps at SS against +18.5 ps, `func` hold +7.382 ps at FF against +6.878 ps, and +7.4 ps worst over all hold and removal checks against +6.4 ps. The first cut missed the setup floor by 9.6 ps, and the timing ECO now meets its targets by threshold swaps timed on the extracted wires, 15 for setup and 7 for hold, where the resizer's estimate on unwired nets had been 10 ps too good (`runs/release_51fc69d.rst`, the specification, section Flow),
+- release 2.0's floors: `func` setup +24.1 ps at SS against +18.5 ps, `func` hold +7.382 ps at FF against +6.878 ps, and +7.4 ps worst over all hold and removal checks against +6.4 ps. The first cut missed the setup floor by 9.6 ps, and the timing ECO now meets its targets by threshold swaps timed on the extracted wires, 15 for setup and 7 for hold, where the resizer's estimate on unwired nets had been 10 ps too good (`runs/release_51fc69d.rst`, the specification, section Routing and closure),
 - one clean `make signoff` of 51fc69d from an empty `build/`, which repeated the resumed build's databases exactly (`runs/release_51fc69d.rst`, section Clean build),
 - the timing ECO routes again the nets of a cell whose pins changed nets without the cell changing, which input swaps had left unrouted in a trial outside the build,
 - the comment in `flow/post_grt.tcl` on the first attempt's stop now gives the two different pins of the two rounds. It was corrected after commit 51fc69d and changes no command, but its stamp makes a build at a later commit run global routing again.
