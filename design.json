@@ -47,7 +47,9 @@
       "+test=cap +seed=6",
       "+test=resets_core +seed=7",
       "+test=resets_rx +seed=8",
-      "+test=resets_both +seed=9"
+      "+test=resets_both +seed=9",
+      "+test=config_burst +seed=10",
+      "+test=config_steady +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -84,7 +84,8 @@ class Case:
         self.open_since_header = False
         self.open_count = 0
         self.alone_since_drain = False
-        self.held = 0
+        self.ready_high = False
+        self.queued_closed = []         # status counts of closed events, with the latest time their header leaves
 
         # Keyed expectations
         self.expected_events = []
@@ -129,7 +130,7 @@ class Case:
             self.commands.append((OP_DRAIN, len(self.model.output), 0))
         if self.model.open is None:
             self.alone_since_drain = False
-            self.held = 0
+            self.queued_closed = []
         # After a drain the block is empty and the time is unknown, so the
         # estimates restart from a far point.
         self.now += 20000
@@ -140,6 +141,7 @@ class Case:
     def ready(self, mode, high=0, window=0):
         self.commands.append((OP_READY, mode, (window << 16) | high))
         self.model.stall(mode == READY_LOW)
+        self.ready_high = mode == READY_HIGH
 
     def reset(self, which, offset_ps, length_ps=12000):
         self.commands.append((OP_RESET, which, (offset_ps << 32) | length_ps))
@@ -167,13 +169,15 @@ class Case:
             self.open_since_header = False
             self._close_estimate(self.open_count)
         if not self.keyed:
+            if kind == mvf.IN_CONFIG:
+                self._check_queue()
             before_alone = self.model.alone_count
-            was_busy = self.model.busy
+            open_event = self.model.open
             self.model.word(word)
             if self.model.alone_count > before_alone:
                 self.alone_since_drain = True
-            if kind == mvf.IN_CONFIG and was_busy:
-                self.held += 1
+            if kind == mvf.IN_END and open_event is not None and self.model.open is None:
+                self.queued_closed.append([len(open_event.status), self.fits_done_late + HEADER_MARGIN])
 
     def _check_claim(self):
         if self.keyed:
@@ -181,11 +185,21 @@ class Case:
         if self.alone_since_drain:
             raise ValueError(f"{self.name}: header follows status words that left alone without a drain")
         if self.model.waiting and self.model.open is None:
-            if self.held > mvf.STATUS_QUEUE_DEPTH:
-                raise ValueError(f"{self.name}: more status words waiting than the queue holds")
             accepted = self.now + INGEST_LATENCY
             if accepted >= self.leave_early:
                 raise ValueError(f"{self.name}: status words may leave alone before the header at {self.now:.0f}")
+
+    def _check_queue(self):
+        # The words of a closed event stay in the queue until its header
+        # leaves, which the model does not time. A packet must not find the
+        # queue full unless the model sees it full too.
+        if self.ready_high:
+            self.queued_closed = [held for held in self.queued_closed if held[1] > self.now]
+        model = self.model
+        estimate = len(model.waiting) + (len(model.open.status) if model.open else 0)
+        estimate += sum(count for count, _ in self.queued_closed)
+        if estimate >= mvf.STATUS_QUEUE_DEPTH and self.model.queue_count() < mvf.STATUS_QUEUE_DEPTH:
+            raise ValueError(f"{self.name}: the queue may be full at {self.now:.0f} with words that the model takes to have left")
 
     def _close_estimate(self, count):
         end = self.now
@@ -433,7 +447,7 @@ def config():
     case.end()
     case.drain()
 
-    # more packets than the queue holds while the output is stalled
+    # lone words while the output is stalled, more than its buffers hold
     case.ready(READY_LOW)
     for index in range(20):
         case.packet(mvf.RHO, 700 + index)
@@ -452,9 +466,9 @@ def config():
     case.event(0x307, tracks_of_size(case.rng, 30))
     case.drain()
 
-    # A packet that finds the queue full drops the open event 0x309. Event
-    # 0x308 keeps the block busy, so the two packets ahead of 0x309 belong to
-    # it and return to the queue with the drop.
+    # A packet that finds 16 words waiting for the open event 0x309 drops it.
+    # Event 0x308 keeps the block busy, so the two packets ahead of 0x309
+    # belong to it and return to the queue with the drop.
     case.ready(READY_LOW)
     case.event(0x308, tracks_of_size(case.rng, 12))
     case.packet(mvf.ZFIRST, -18000)
@@ -463,7 +477,7 @@ def config():
     tracks = tracks_of_size(case.rng, 8)
     for track in tracks[:4]:
         case.track(track)
-    for index in range(mvf.STATUS_QUEUE_DEPTH - 1):
+    for index in range(mvf.OPEN_WORD_LIMIT - 1):
         case.packet(mvf.RHO, 800 + index)
     case.idle(300)
     case.ready(READY_HIGH)
@@ -700,6 +714,88 @@ def resets(name, seed, which):
     return case
 
 
+# Packets at the event rate, as the link carries them. Each period of 450
+# clk_rx edges holds an event of 192 tracks on consecutive edges and idle
+# edges after it, and the packets sit on the edges just before a header.
+EVENT_PERIOD = 1530
+
+
+def legal_settings(case):
+    return [
+        (mvf.ZFIRST, int(case.rng.integers(-19600, -17000))),
+        (mvf.ZSTEP, int(case.rng.integers(3000, 3700))),
+        (mvf.TEMP, 0x012345),
+        (mvf.CLASS, 0xEDCBA987),
+        (mvf.RHO, int(case.rng.integers(500, 1500))),
+        (mvf.PTMIN, int(case.rng.integers(0, 64))),
+        (mvf.QMIN, int(case.rng.integers(0, 3))),
+        (mvf.ZWIN, 0x7FFF8000),
+    ]
+
+
+def paced_events(case, first_number, packets):
+    """One event every EVENT_PERIOD cycles, with packets[index] before event index."""
+    case.ready(READY_HIGH)
+    case.mark()
+    for index, settings in enumerate(packets):
+        start = (index + 1) * EVENT_PERIOD
+        case.until(start - math.ceil((len(settings) + 1) * RX_CYCLE))
+        for address, data in settings:
+            case.packet(address, data)
+        case.event(first_number + index, tracks_of_size(case.rng, mvf.MAX_TRACKS), pace=False)
+    case.drain()
+
+
+def config_burst():
+    case = Case("config_burst", seed=10)
+    # Seventeen packets on consecutive edges between two events, every
+    # register twice and then one more.
+    burst = legal_settings(case) + legal_settings(case) + [(mvf.RHO, 722)]
+    paced_events(case, 0x800, [[], [], burst, [], []])
+
+    # With the output stalled, event 0x806 holds 20 words in the queue. A
+    # packet in the open event 0x807 that finds the queue full waits for them,
+    # and 0x807 is kept. Three packets wait behind it in the FIFO, and the
+    # rest of the event follows once the output has taken those words.
+    case.ready(READY_LOW)
+    case.event(0x805, tracks_of_size(case.rng, 10))
+    for address, data in (legal_settings(case) * 3)[:20]:
+        case.packet(address, data)
+    case.event(0x806, tracks_of_size(case.rng, 100), pace=False)
+    tracks = tracks_of_size(case.rng, 20)
+    case.pace()
+    case.header(0x807)
+    for track in tracks[:3]:
+        case.track(track)
+    for address, data in legal_settings(case) * 2:
+        case.packet(address, data)
+    case.idle(1000)
+    case.ready(READY_HIGH)
+    case.idle(200)
+    for track in tracks[3:]:
+        case.track(track)
+    case.end()
+    case.drain()
+    return case
+
+
+def config_steady():
+    case = Case("config_steady", seed=11)
+    # Nine packets before each of eight events, every register once and one again.
+    packets = [[]]
+    for _ in range(8):
+        settings = legal_settings(case)
+        packets.append(settings + [settings[int(case.rng.integers(0, 8))]])
+    paced_events(case, 0x900, packets)
+
+    # Sixteen, every register twice, which the queue holds for two events.
+    packets = [[]]
+    for _ in range(4):
+        packets.append(legal_settings(case) + legal_settings(case))
+    paced_events(case, 0x910, packets)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "stalls": stalls,
@@ -710,6 +806,8 @@ RUNS = {
     "resets_core": lambda: resets("resets_core", 7, RESET_CORE),
     "resets_rx": lambda: resets("resets_rx", 8, RESET_RX),
     "resets_both": lambda: resets("resets_both", 9, RESET_BOTH),
+    "config_burst": config_burst,
+    "config_steady": config_steady,
 }
 
 

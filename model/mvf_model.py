@@ -7,7 +7,8 @@ NUM_VERTICES = 9
 MAX_TRACKS = 192
 ITERATIONS = 6
 WORDS_PER_TRACK = (NUM_VERTICES + 5) // 6
-STATUS_QUEUE_DEPTH = 16
+STATUS_QUEUE_DEPTH = 32
+OPEN_WORD_LIMIT = 16                    # words that may wait for an open event's end word
 
 # Pipeline constants of the cycle budget. They change only together with the
 # specification's table.
@@ -363,10 +364,12 @@ class StreamModel:
         self.dropped_tracks = 0
 
     def _blocked(self):
-        # The packet waits until the queue has room. An open event is dropped
-        # first, so the events ahead of it can leave and the queue drains.
+        # The packet waits until the queue has room. Words of closed events
+        # leave without the open event, so it is kept while there are any.
+        # Otherwise every word waits for the open event, which is dropped.
+        # The caller keeps the words behind a waiting packet within the FIFO.
         if any(self.in_block):
-            raise ValueError("status queue full while closed events hold words in it, so its state depends on timing")
+            return
         if self.open is not None:
             self._drop()
         self.in_block = []
@@ -374,6 +377,8 @@ class StreamModel:
         self.busy = False
 
     def _config(self, address, tag, data):
+        if self.open is not None and len(self.open.status) + len(self.waiting) >= OPEN_WORD_LIMIT:
+            self._drop()
         if self.queue_count() >= STATUS_QUEUE_DEPTH:
             self._blocked()
         if address < len(REGISTER_BITS):

@@ -201,7 +201,7 @@ def test_header_inside_event():
     assert mvf.field(output[-1], 35, 28) == 2
 
 
-def test_full_queue_drops_open_event():
+def test_open_word_limit_drops_open_event():
     model = mvf.StreamModel()
     model.stall(True)
     model.word(mvf.header_word(1))
@@ -210,8 +210,10 @@ def test_full_queue_drops_open_event():
     model.word(mvf.config_word(mvf.RHO, 2, 200))
     model.word(mvf.header_word(2))
     model.word(mvf.track_word(0, 64, 0, 7))
-    for tag in range(3, 3 + mvf.STATUS_QUEUE_DEPTH - 1):
+    for tag in range(3, 3 + mvf.OPEN_WORD_LIMIT - 2):
         model.word(mvf.config_word(mvf.QMIN, tag, 1))
+    assert model.open is not None
+    model.word(mvf.config_word(mvf.QMIN, 3 + mvf.OPEN_WORD_LIMIT - 2, 1))
     assert model.open is None
     model.word(mvf.end_word())
     model.stall(False)
@@ -219,24 +221,35 @@ def test_full_queue_drops_open_event():
     model.word(mvf.end_word())
     model.drain()
     tags = [mvf.field(word, 47, 32) for word in model.output if word >> 60 == mvf.OUT_STATUS]
-    assert tags == list(range(1, 3 + mvf.STATUS_QUEUE_DEPTH - 1))
+    assert tags == list(range(1, 3 + mvf.OPEN_WORD_LIMIT - 1))
     headers = [mvf.field(word, 15, 0) for word in model.output if word >> 60 == mvf.OUT_HEADER]
     assert headers == [1, 3]
     assert mvf.field(model.output[-1], 35, 28) == 1
 
 
-def test_full_queue_behind_owned_words_is_refused():
+def test_full_queue_behind_earlier_words_keeps_open_event():
     model = mvf.StreamModel()
     model.stall(True)
     model.word(mvf.header_word(1))
     model.word(mvf.end_word())
-    model.word(mvf.config_word(mvf.RHO, 1, 100))
+    for tag in range(1, 21):
+        model.word(mvf.config_word(mvf.RHO, tag, 100))
     model.word(mvf.header_word(2))
     model.word(mvf.end_word())
     model.word(mvf.header_word(3))
-    with pytest.raises(ValueError):
-        for tag in range(2, 2 + mvf.STATUS_QUEUE_DEPTH):
-            model.word(mvf.config_word(mvf.QMIN, tag, 1))
+    for tag in range(21, 21 + mvf.OPEN_WORD_LIMIT - 1):
+        model.word(mvf.config_word(mvf.QMIN, tag, 1))
+    assert model.queue_count() > mvf.STATUS_QUEUE_DEPTH
+    assert model.open is not None
+    model.word(mvf.end_word())
+    model.stall(False)
+    model.drain()
+    headers = [mvf.field(word, 15, 0) for word in model.output if word >> 60 == mvf.OUT_HEADER]
+    assert headers == [1, 2, 3]
+    tags = [mvf.field(word, 47, 32) for word in model.output if word >> 60 == mvf.OUT_STATUS]
+    assert tags == list(range(1, 21 + mvf.OPEN_WORD_LIMIT - 1))
+    trailers = [word for word in model.output if word >> 60 == mvf.OUT_TRAILER]
+    assert [mvf.field(word, 35, 28) for word in trailers] == [0, 0, 0]
 
 
 def test_lost_words_mark_the_next():

@@ -13,7 +13,9 @@ module mvf_config (
   input  logic        event_drop,
   output logic        queue_full,
   output logic        queue_almost_full,
-  output logic [4:0]  accept_status_count,
+  output logic        open_limit,        // 16 words wait for the newest event's end word
+  output logic        open_almost,
+  output logic [5:0]  accept_status_count,
 
   // SHADOW REGISTERS
   output logic [15:0] z_first,
@@ -62,18 +64,19 @@ module mvf_config (
   logic        address_error;
   logic [31:0] written_value;
   logic [56:0] status_entry;
-  wire  [15:0][56:0] queue;
+  wire  [31:0][56:0] queue;
 
-  logic [3:0]  head;
-  logic [3:0]  tail;
-  logic [4:0]  count;
-  logic [4:0]  assigned;
-  logic [4:0]  open_count;
+  logic [4:0]  head;
+  logic [4:0]  tail;
+  logic [5:0]  count;
+  logic [5:0]  assigned;
+  logic [5:0]  open_count;
   logic [3:0]  events;
   logic        pop_assigned;
-  logic [4:0]  kept_assigned;
-  logic [4:0]  remaining;
-  logic [3:0]  head_next;
+  logic [5:0]  kept_assigned;
+  logic [5:0]  remaining;
+  logic [4:0]  head_next;
+  logic [5:0]  open_waiting;
 
   always_ff @(posedge clk) begin
     rst <= ~rst_n;
@@ -122,7 +125,7 @@ module mvf_config (
   // STATUS QUEUE STORAGE
   assign status_entry = {address_error, packet_address, packet_tag, written_value};
 
-  for (genvar entry = 0; entry < 16; entry++) begin : g_queue
+  for (genvar entry = 0; entry < 32; entry++) begin : g_queue
     logic        entry_enable;
     logic        entry_clk;
     logic [56:0] entry_value;
@@ -147,7 +150,7 @@ module mvf_config (
   // The head word is registered here so that the output unit, at the far
   // side of the die, starts from a flop. A packet written into an empty
   // queue is taken straight from the ingest.
-  assign head_next = head + {3'd0, status_pop};
+  assign head_next = head + {4'd0, status_pop};
 
   always_ff @(posedge clk) begin
     if (packet_valid && tail == head_next) begin
@@ -161,25 +164,29 @@ module mvf_config (
   // The oldest words in the queue belong to accepted events, the rest to no
   // event yet. A pop takes an owned word whenever there is one, because words
   // leave alone only while no accepted event is in the block.
-  assign pop_assigned = status_pop & (assigned != 5'd0);
-  assign kept_assigned = assigned - (event_drop ? open_count : 5'd0) - {4'd0, pop_assigned};
-  assign remaining = count - {4'd0, status_pop};
+  assign pop_assigned = status_pop & (assigned != 6'd0);
+  assign kept_assigned = assigned - (event_drop ? open_count : 6'd0) - {5'd0, pop_assigned};
+  assign remaining = count - {5'd0, status_pop};
   assign accept_status_count = remaining - kept_assigned;
+
+  // While the newest event is open, its own words and every word behind
+  // them wait for its end word. They are held to half the queue.
+  assign open_waiting = count - assigned + open_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head       <= 4'd0;
-      tail       <= 4'd0;
-      count      <= 5'd0;
-      assigned   <= 5'd0;
-      open_count <= 5'd0;
+      head       <= 5'd0;
+      tail       <= 5'd0;
+      count      <= 6'd0;
+      assigned   <= 6'd0;
+      open_count <= 6'd0;
       events     <= 4'd0;
     end else begin
       if (packet_valid) begin
-        tail <= tail + 4'd1;
+        tail <= tail + 5'd1;
       end
       head  <= head_next;
-      count <= remaining + {4'd0, packet_valid};
+      count <= remaining + {5'd0, packet_valid};
 
       if (header_accept) begin
         assigned   <= remaining;
@@ -192,9 +199,11 @@ module mvf_config (
     end
   end
 
-  assign queue_full        = (count == 5'd16);
-  assign queue_almost_full = (count >= 5'd15);
-  assign queue_empty       = (count == 5'd0);
+  assign queue_full        = (count == 6'd32);
+  assign queue_almost_full = (count >= 6'd31);
+  assign queue_empty       = (count == 6'd0);
+  assign open_limit        = (open_waiting >= 6'd16);
+  assign open_almost       = (open_waiting >= 6'd15);
   assign block_empty       = (events == 4'd0);
 
 endmodule

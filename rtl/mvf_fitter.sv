@@ -51,7 +51,9 @@ module mvf_fitter #(
   logic [7:0]           packet_address;
   logic [15:0]          packet_tag;
   logic [31:0]          packet_data;
-  logic [4:0]           accept_status_count;
+  logic                 open_limit;
+  logic                 open_almost;
+  logic [5:0]           accept_status_count;
 
   // SHADOW REGISTERS
   logic [15:0]          z_first;
@@ -79,7 +81,7 @@ module mvf_fitter #(
   logic [2:0]           fit_q_min;
   logic [31:0]          fit_z_window;
   logic [15:0]          fit_event_number;
-  logic [4:0]           fit_status_count;
+  logic [5:0]           fit_status_count;
   logic [7:0]           fit_track_count;
   logic [7:0]           fit_dropped_events;
   logic [11:0]          fit_dropped_tracks;
@@ -188,6 +190,8 @@ module mvf_fitter #(
     .event_drop        (event_drop),
     .queue_full        (queue_full),
     .queue_almost_full (queue_almost_full),
+    .open_limit        (open_limit),
+    .open_almost       (open_almost),
     .packet_valid      (packet_valid),
     .packet_address    (packet_address),
     .packet_tag        (packet_tag),
@@ -207,6 +211,8 @@ module mvf_fitter #(
     .event_drop          (event_drop),
     .queue_full          (queue_full),
     .queue_almost_full   (queue_almost_full),
+    .open_limit          (open_limit),
+    .open_almost         (open_almost),
     .accept_status_count (accept_status_count),
     .z_first             (z_first),
     .z_step              (z_step),

@@ -27,6 +27,8 @@ module mvf_ingest (
   // CONFIGURATION
   input  logic        queue_full,
   input  logic        queue_almost_full,
+  input  logic        open_limit,
+  input  logic        open_almost,
   output logic        packet_valid,
   output logic [7:0]  packet_address,
   output logic [15:0] packet_tag,
@@ -69,15 +71,18 @@ module mvf_ingest (
   assign is_end    = (fifo_word[63:60] == 4'h3);
   assign is_packet = (fifo_word[63:60] == 4'h4);
 
-  // The track store and the queue see a close or a packet one cycle late,
-  // so the word after one is held for a cycle when it needs their state.
+  // The track store and the queue see a close, a packet or a header one
+  // cycle late, so the word after one is held for a cycle when it needs
+  // their state.
   assign stall = (is_header & (~buffer_free | event_close))
-               | (is_packet & (queue_full | (queue_almost_full & packet_valid)));
+               | (is_packet & (queue_full | (queue_almost_full & packet_valid) | header_accept))
+               | (is_packet & open & (open_limit | (open_almost & packet_valid)));
   assign take = fifo_valid & ~stall & ~rx_reset_q;
 
-  // A packet that finds the queue full drops the open event, whose end word
-  // waits behind the packet and would otherwise never free the queue.
-  assign packet_blocked = fifo_valid & is_packet & queue_full & ~rx_reset_q;
+  // A packet that finds 16 words waiting for the open event's end word,
+  // which is behind the packet, drops the open event and then waits for
+  // room like any other.
+  assign packet_blocked = fifo_valid & is_packet & open & open_limit & ~header_accept & ~rx_reset_q;
   assign fifo_pop = take;
 
   // EVENT STATE

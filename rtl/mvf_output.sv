@@ -55,7 +55,7 @@ module mvf_output #(
   logic                 event_clk;
   logic [15:0]          event_number;
   logic [7:0]           track_count;
-  logic [4:0]           status_count;
+  logic [5:0]           status_count;
   logic [3:0]           primary;
   logic [11:0]          fit_cycles;
   logic [7:0]           longest_gap;
@@ -64,7 +64,7 @@ module mvf_output #(
 
   // READ ISSUE
   logic [1:0]           event_step;
-  logic [4:0]           status_left;
+  logic [5:0]           status_left;
   logic [3:0]           vertex;
   logic                 vertex_low;
   logic [7:0]           track;
@@ -152,7 +152,7 @@ module mvf_output #(
       end
 
       STATUS: begin
-        if (status_left != 5'd0 && credit_for(credit_used, 1)) begin
+        if (status_left != 6'd0 && credit_for(credit_used, 1)) begin
           status_pop  = 1'b1;
           direct_push = 1'b1;
           direct_word = {4'h8, status_head[56], 3'd0, status_head[55:0]};
@@ -162,7 +162,7 @@ module mvf_output #(
       HEADER: begin
         if (credit_for(credit_used, 1)) begin
           direct_push = 1'b1;
-          direct_word = {4'h9, primary, track_count, 8'(K), 3'd0, status_count, 16'd0, event_number};
+          direct_word = {4'h9, primary, track_count, 8'(K), 2'd0, status_count, 16'd0, event_number};
         end
       end
 
@@ -205,7 +205,7 @@ module mvf_output #(
     if (rst) begin
       state        <= IDLE;
       event_step   <= 2'd0;
-      status_left  <= 5'd0;
+      status_left  <= 6'd0;
       vertex       <= 4'd0;
       vertex_low   <= 1'b0;
       track        <= 8'd0;
@@ -241,10 +241,10 @@ module mvf_output #(
         end
 
         STATUS: begin
-          if (status_left == 5'd0) begin
+          if (status_left == 6'd0) begin
             state <= HEADER;
           end else if (status_pop) begin
-            status_left <= status_left - 5'd1;
+            status_left <= status_left - 6'd1;
           end
         end
 
@@ -360,7 +360,7 @@ module mvf_output #(
       2'd0: begin
         event_number <= capture_bank[0][31:16];
         track_count  <= capture_bank[0][15:8];
-        status_count <= capture_bank[0][4:0];
+        status_count <= capture_bank[0][5:0];
       end
       2'd1: begin
         primary        <= capture_bank[0][31:28];

@@ -23,7 +23,7 @@ module mvf_sequencer #(
   input  logic [2:0]                   fit_q_min,
   input  logic [31:0]                  fit_z_window,
   input  logic [15:0]                  fit_event_number,
-  input  logic [4:0]                   fit_status_count,
+  input  logic [5:0]                   fit_status_count,
   input  logic [7:0]                   fit_track_count,
   input  logic [7:0]                   fit_dropped_events,
   input  logic [11:0]                  fit_dropped_tracks,
@@ -85,7 +85,7 @@ module mvf_sequencer #(
   logic [2:0]   q_min;
   logic [31:0]  z_window;
   logic [15:0]  event_number;
-  logic [4:0]   status_count;
+  logic [5:0]   status_count;
   logic [7:0]   track_count;
   logic [7:0]   dropped_events;
   logic [11:0]  dropped_tracks;
@@ -404,7 +404,7 @@ module mvf_sequencer #(
     end
 
     if (bank == 0) begin : g_event
-      assign record_word[bank] = (record_step == 4'd8)  ? {event_number, track_count, 3'd0, status_count}
+      assign record_word[bank] = (record_step == 4'd8)  ? {event_number, track_count, 2'd0, status_count}
                                : (record_step == 4'd9)  ? {best_index, fit_cycles, longest_gap, dropped_events}
                                : (record_step == 4'd10) ? {20'd0, dropped_tracks}
                                : vertex_word[record_step[2:0]];

@@ -10,7 +10,7 @@ module mvf_track_store (
   input  logic [33:0]  store_data,
   input  logic         header_accept,
   input  logic [15:0]  event_number,
-  input  logic [4:0]   status_count,
+  input  logic [5:0]   status_count,
   input  logic         event_close,
   input  logic [7:0]   track_count,
   input  logic [7:0]   dropped_events,
@@ -43,13 +43,13 @@ module mvf_track_store (
   output logic [2:0]   fit_q_min,
   output logic [31:0]  fit_z_window,
   output logic [15:0]  fit_event_number,
-  output logic [4:0]   fit_status_count,
+  output logic [5:0]   fit_status_count,
   output logic [7:0]   fit_track_count,
   output logic [7:0]   fit_dropped_events,
   output logic [11:0]  fit_dropped_tracks
 );
 
-  localparam int OPEN_BITS = 173;       // settings, event number, status count
+  localparam int OPEN_BITS = 174;       // settings, event number, status count
   localparam int CLOSE_BITS = 28;       // track count, drop counts
 
   logic                  rst;
