@@ -776,6 +776,16 @@ def config_burst():
         case.track(track)
     case.end()
     case.drain()
+
+    # Event 0x809 owns 32 words, the whole queue, and the output is stalled
+    # in most cycles when it reaches them.
+    case.ready(READY_LOW)
+    case.event(0x808, tracks_of_size(case.rng, 10))
+    for address, data in legal_settings(case) * 4:
+        case.packet(address, data)
+    case.event(0x809, tracks_of_size(case.rng, 5), pace=False)
+    case.ready(READY_RANDOM, 1, 20)
+    case.drain()
     return case
 
 
