@@ -803,6 +803,31 @@ def config_steady():
     for _ in range(4):
         packets.append(legal_settings(case) + legal_settings(case))
     paced_events(case, 0x910, packets)
+
+    # Ten before each header, with the words of three events waiting at once.
+    # A full event's fit ends after the next, small event has closed, and ten
+    # more packets come right after that end word. They leave alone once both
+    # events have left. In the second round the full event has an idle edge
+    # after each track, so its end word comes late in its period.
+    number = 0x920
+    for spread in (0, 1):
+        case.ready(READY_HIGH)
+        case.mark()
+        for index, size in enumerate([192, 192, 10]):
+            start = (index + 1) * EVENT_PERIOD
+            settings = (legal_settings(case) * 2)[:10] if index else []
+            case.until(start - math.ceil((len(settings) + 1) * RX_CYCLE))
+            for address, data in settings:
+                case.packet(address, data)
+            case.header(number)
+            for track in tracks_of_size(case.rng, size):
+                case.track(track)
+                case.idle(spread if index == 1 else 0)
+            case.end()
+            number += 1
+        for address, data in (legal_settings(case) * 2)[:10]:
+            case.packet(address, data)
+        case.drain()
     return case
 
 
