@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan.
 Each finding below came with a failing case, was checked against the plan and the kit's files, and led to the change shown.
-A second reading of the plan gave the cases S1 to S5, which were settled in the specification before the RTL was written. S6 came up while the testbench was written from the specification.
+A second reading of the plan gave the cases S1 to S5, which were settled in the specification before the RTL was written. S6 came up while the testbench was written from the specification. S7 was found after release 2.1 by sending configuration packets at the stated event rate.
 The last column names the testbench run or flow run that covers the case.
 
 .. list-table::
@@ -38,7 +38,7 @@ The last column names the testbench run or flow run that covers the case.
    * - R5
      - At K = 12 a track has 96 bits of weights, more than one 64-bit word.
      - medium
-     - ceil(K/6) association words per track, each with the track index and six weights. The output keeps up while ``out_ready`` is high in at least 27% of cycles.
+     - ceil(K/6) association words per track, each with the track index and six weights. The output keeps up at the stated event rate as the interface document, section Order of output words, states.
      - bench run ``test=workload``
    * - R6
      - exp(0) = 1.0 and a full weight do not fit an unsigned 16-bit fraction, so the nearest vertex would get g = 0.
@@ -78,7 +78,7 @@ The last column names the testbench run or flow run that covers the case.
    * - S3
      - Packets sent before any event fill the status queue, and with the echo tied to an event that never arrives the input hangs or an echo is lost.
      - medium
-     - Status words leave alone when no accepted event is in the block. The ingest holds a packet while the 16-entry queue is full, and the queue drains once the events ahead have left.
+     - Status words leave alone when no accepted event is in the block. The ingest holds a packet while the queue is full, and the queue drains once the events ahead have left.
      - bench run ``test=config``
    * - S4
      - A dropped event's status words stay counted against it, so every later echo is one packet late.
@@ -93,8 +93,13 @@ The last column names the testbench run or flow run that covers the case.
    * - S6
      - With an event open, a seventeenth packet finds the status queue full. The ingest holds it, the event's end word waits behind it, and the queue can never drain.
      - medium
-     - A packet that finds the queue full while an event is open drops that event, and its status words return to the queue.
+     - A packet that finds 16 words waiting for the open event's end word drops that event, and its status words return to the queue.
      - bench run ``test=config``
+   * - S7
+     - At one event every 1,530 cycles the words of the event being fitted wait in the queue beside those of the next event, since an event's words leave just ahead of its header. Seventeen packets in one gap, or nine before every event, fill 16 entries. The ingest holds the packet for hundreds of cycles, the FIFO overflows and events are lost.
+     - high
+     - The queue holds 32 words. A packet drops the open event only when 16 or more words wait for that event's end word, and a packet that finds the queue full otherwise waits for the words of earlier events to leave.
+     - bench runs ``test=config_burst`` and ``test=config_steady``
 
 Area and power recovery
 -----------------------
@@ -177,3 +182,29 @@ Each finding was checked against those files before the change was made.
      - low
      - Both figures are floors: ``func`` hold +6.9 ps at FF, and +6.4 ps as the worst hold and removal over all modes, beside ``func`` setup +18.5 ps at SS.
      - the release run's sign-off figures against release 2.0's, README
+
+Status queue
+------------
+
+The status queue of release 2.2 (32 entries, an open event dropped when 16 words wait for its end word) was reviewed by a reader who had the requirements, the plan, the interface document and the change, and who ran cases of their own on the testbench.
+Both findings were reproduced in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The interface first stated that 16 packets between each end word and the next header never fill the queue. A full event followed by one of 10 tracks, or a full event whose tracks come on every other edge, ends its fit after the next event has closed, so the words of three events wait together. With 16 packets in each gap the queue fills, and eight packets that arrive while the FIFO is full are lost with neither an echo nor a count.
+     - high
+     - The interface gives the bound for three consecutive events, at most 32 packets between a header and the third header after it, and 16 before each header only for events of 192 tracks on consecutive edges. It states that a lost packet is neither echoed nor counted.
+     - bench run ``test=config_steady``, ten packets before each header with the words of three events waiting
+   * - C2
+     - The draft said that at most 16 words wait for an open event and that a packet finding 16 of them drops it, and two rows of the table of requests that meet gave opposite outcomes for a full queue with 16 words waiting. An event can be accepted with more than 16 words of its own, the RTL drops at 16 or more, and that check comes before the one for a full queue.
+     - low
+     - The section Status words and both rows now say so.
+     - bench runs ``test=config`` (event 0x309) and ``test=config_burst``

@@ -131,12 +131,12 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_rx_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own clock.
-Each must be held low for at least 12 ns with both clocks running, which is three ``clk_rx`` periods and ten ``clk_core`` periods.
+Each must be held low for at least 12 ns and at least three ``clk_rx`` periods and ten ``clk_core`` periods, with both clocks running.
 At power-up the chip should:
 
 #. start both clocks and hold ``test_mode`` and ``scan_en`` at 0,
 #. assert both resets,
-#. hold both low for at least 12 ns once both clocks run,
+#. hold both low for at least 12 ns and at least three ``clk_rx`` and ten ``clk_core`` periods once both clocks run,
 #. release them, in either order.
 
 After the later release a word at the first two rising edges of ``clk_rx`` is ignored, a word at the third may be taken or not, and from the fourth edge on words are taken.

@@ -29,6 +29,7 @@ port                dir  clock         use
 ==================  ===  ============  ================================================================
 
 The input has no flow control. A word is taken at every rising edge of ``clk_rx`` at which ``rx_valid`` is 1.
+It enters the FIFO at the next rising edge, so ``clk_rx`` must run continuously.
 The output follows the usual valid/ready rule. A word moves at every rising edge of ``clk_core`` at which ``out_valid`` and ``out_ready`` are both 1.
 Once ``out_valid`` is 1 it stays 1, with ``out_data`` unchanged, until the word has moved, except that a core reset removes the word.
 
@@ -89,10 +90,11 @@ type   word              fields
 0xC    trailer           [55:44] fit cycles, [43:36] longest turnaround, [35:28] dropped events, [27:16] dropped tracks, [15:0] event number
 =====  ================  =========================================================================================
 
+Bits that a format does not use are 0.
 The register value in a status word is the register as stored, with unused bits 0.
+The sums in a vertex record are those of iteration 5.
 A weight in an association word is ``min(round(256 w), 255)`` of the last iteration, as defined in the plan, and 0 for a vertex index of K or more.
-Each track gets ceil(K/6) association words (two at K = 9), with j = 0 first.
-Tracks are sent in the order in which they arrived, with track index 0 first.
+Each track's ceil(K/6) association words (two at K = 9) are sent together, j = 0 first, and tracks in the order in which they arrived, track index 0 first.
 The counts in the trailer saturate at their field's largest value.
 
 Order of output words
@@ -108,20 +110,32 @@ Each event leaves as one unbroken block:
 #. its trailer.
 
 At K = 9 and N = 192 the block is 395 words plus its status words.
-At one event every 1,530 cycles the output keeps up when ``out_ready`` is 1 in at least 27% of the cycles.
+At one event every 1,530 cycles, with up to eight status words an event, the output keeps up when ``out_ready`` is 1 in at least 27 of every 100 cycles.
 
 Status words
 ------------
 
-Each configuration packet that the ingest accepts puts one status word into a queue of 16 entries, in arrival order.
+Each configuration packet that the ingest accepts puts one status word into a queue of 32 entries, in arrival order.
 The words in the queue that belong to no earlier event when a header is accepted belong to that event, and leave ahead of its header.
 When no accepted event is in the block, from its header until its trailer has left, the output sends the words in the queue at once, alone.
+A word leaves when the output unit takes it from the queue, and up to ten words can wait there while ``out_ready`` is 0.
+A lone word is on the port within one ``clk_rx`` period and nine ``clk_core`` cycles of its packet's ``clk_rx`` edge when the output is idle and ``out_ready`` is 1.
 A word that leaves alone in the same cycle as a header is accepted does not belong to that event.
 When an event is dropped before its end word, its status words return to the queue, ahead of any later ones, and belong to the next event or leave alone.
-The ingest holds a configuration packet while the queue is full, and takes no later word until the queue has room, so no echo is ever lost.
-The queue drains as soon as the events ahead of the packet have left, so the wait ends unless ``out_ready`` stays low.
-A packet that finds the queue full while an event is open drops that event, which counts as a dropped event.
-Its end word waits behind the packet, so the event could otherwise never close and the queue could never drain.
+
+The words of an event stay in the queue until its fit has ended and the output reaches its header.
+At one header every 1,530 cycles with ``out_ready`` at 1, that happens before the header after next is accepted, so the words of at most three consecutive events wait together.
+The queue never fills while the packets between any header and the third header after it number at most 32, for example ten before each header.
+With events of 192 tracks on consecutive edges, an event's header leaves before the next end word, so the queue also takes 16 packets before each header.
+
+While an event is open, its own words and every word that arrives after its header wait for its end word.
+A packet that finds 16 or more such words drops the open event, which counts as a dropped event, and the words then belong to the next event or leave alone.
+An event can be accepted with more than 16 words of its own, and the first packet inside it then drops it.
+This check comes before the one for a full queue.
+A packet that finds the queue full waits in the FIFO, and the ingest takes no later word until the queue has room.
+An open event with fewer than 16 words waiting is kept, since at least 17 of the 32 words then belong to earlier events, which leave without it.
+The FIFO holds eight words, the waiting packet among them, and later words of the link are lost as described under FIFO overflow.
+The echo of a packet that the ingest has taken is never lost.
 
 Events and tracks
 -----------------
@@ -129,11 +143,11 @@ Events and tracks
 An event opens with an accepted header and closes with its end word.
 Its tracks are stored in arrival order, up to 192. Track words past 192 are discarded and counted as dropped tracks.
 A track word or end word outside an open event is discarded and not counted.
-A header inside an open event drops the open event, which is counted as a dropped event, and opens a new one.
+A header inside an open event drops the open event, which is counted as a dropped event, and opens a new one in the same track buffer, without waiting for the other.
 An event of zero tracks is accepted. It is not fitted: its vertices keep their start positions, the sums are 0, the primary vertex is 0, and its trailer reports 0 fit cycles and 0 turnaround.
 
 The ingest holds a header while both track buffers are full, and takes no later word until a buffer is free.
-The link's words then wait in the FIFO, which holds eight words.
+The held header and the link's words behind it wait in the FIFO, which holds eight words, the held header among them.
 
 The trailer of an event reports the losses counted since the previous accepted event closed, up to the close of this one.
 The counts are cleared by a core reset.
@@ -143,6 +157,7 @@ FIFO overflow
 
 A word that arrives while the FIFO is full is lost.
 The FIFO counts the headers among lost words, and marks the next word that it stores with a lost-before flag and that count (saturating at 255).
+A lost configuration packet is neither echoed nor counted.
 When the ingest reads a marked word it drops the open event if there is one, and adds one for it plus the count of lost headers to the dropped events.
 It then discards track and end words up to the next header.
 A configuration packet that arrives while the ingest discards is still decoded and echoed, since it arrived whole.
@@ -153,12 +168,13 @@ Resets
 
 Both resets are asserted asynchronously and released in step with their own clock.
 ``test_mode`` = 1 bypasses the reset synchronizers, so the reset ports act directly.
+Otherwise, with ``scan_en`` at 0, the block fits and sends events as in mission mode.
 
 ========================  ====================================================================================================
 reset                     outcome
 ========================  ====================================================================================================
 ``rst_core_n`` low        Every core register with a reset returns to its reset value. The configuration returns to its reset values, every stored, fitted or partly sent event is lost, the status queue is emptied and the loss counts are cleared. ``out_valid`` goes low as the reset is asserted, without waiting for a clock edge. The FIFO is emptied on both sides.
-``rst_rx_n`` low          The FIFO is emptied on both sides and words on ``rx_data`` are ignored. The core drops an event that is open in the ingest, which counts as one dropped event. Complete events in the track store are fitted and sent as usual, and the configuration is kept.
+``rst_rx_n`` low          The FIFO is emptied on both sides and words on ``rx_data`` are ignored. The core drops an event that is open in the ingest, which counts as one dropped event. Complete events in the track store are fitted and sent as usual, and the configuration is kept. A count of lost headers that the FIFO holds for its next word is cleared, and those headers are not counted.
 both low                  As for ``rst_core_n``.
 ========================  ====================================================================================================
 
@@ -168,7 +184,7 @@ The FIFO's write side ignores ``rx_valid`` from the assertion of either reset un
 
 Each side of the FIFO is held in reset while either reset is asserted, and the read side is held until the write side's release has come back through a synchronizer into ``clk_core``.
 So no stale pointer is sampled, however short the reset.
-Each reset must be held low for at least 12 ns, which is three ``clk_rx`` periods and ten ``clk_core`` periods, with both clocks running.
+Each reset must be held low for at least 12 ns and at least three ``clk_rx`` periods and ten ``clk_core`` periods, with both clocks running.
 A word on ``rx_data`` at the first two rising edges of ``clk_rx`` after the later reset rises is ignored, and a word from the fourth edge on is taken.
 A word at the third edge may be taken or ignored, since the release passes a synchronizer.
 ``out_valid`` stays 0 for at least two rising edges of ``clk_core`` after ``rst_core_n`` rises.
@@ -176,16 +192,17 @@ A word at the third edge may be taken or ignored, since the release passes a syn
 Requests that meet
 ------------------
 
-================================================  ==================================================================================
-case                                              outcome
-================================================  ==================================================================================
-word arrives with the FIFO full                   lost, marked as above
-header with both track buffers full               waits in the FIFO; the ingest stalls
-configuration packet against an event boundary    applies to the next header accepted after the packet
-packet while the ingest discards after overflow   decoded and echoed
-packet with the status queue full                 waits in the FIFO until the queue has room, and drops an open event
-output stalls against a finishing fit             the fit finishes into its own weight buffer and waits; a third fit waits for a free weight buffer
-track beyond 192 in one event                     discarded and counted as a dropped track
-reset against a transfer                          see Resets; a word in flight in the FIFO is lost
-status word alone against a header                the word leaves alone and is not in the header's count
-================================================  ==================================================================================
+======================================================  ==================================================================================================
+case                                                    outcome
+======================================================  ==================================================================================================
+word arrives with the FIFO full                         lost, marked as above
+header with both track buffers full                     waits in the FIFO; the ingest stalls
+configuration packet against an event boundary          applies to the next header accepted after the packet
+packet while the ingest discards after overflow         decoded and echoed
+packet with the status queue full                       waits in the FIFO until the queue has room; an open event with fewer than 16 words waiting is kept
+output stalls against a finishing fit                   the fit finishes into its own weight buffer and waits; a third fit waits for a free weight buffer
+track beyond 192 in one event                           discarded and counted as a dropped track
+reset against a transfer                                see Resets; a word in flight in the FIFO is lost
+status word alone against a header                      the word leaves alone and is not in the header's count
+packet with 16 or more words waiting for an open event  drops the open event first, then is handled as any other packet
+======================================================  ==================================================================================================

@@ -76,7 +76,7 @@ Reciprocal
   - y = (y0 * (131072 - t)) >> 16,
   - h = 20 - lz.
 
-  y is below 65536 and 1/Z = y * 2^(h - 32).
+  y is below 65536, and y * 2^-h is 1/Z with Z read as 5.16, so the weight below is g/Z in 1.16.
 
 Weight
   w_k = min(65536, (g_k * y + r) >> h), with r = 2^(h-1) for h >= 1 and r = 0 for h = 0.
@@ -194,7 +194,7 @@ unit                   contents
 =====================  ==========================================================================================
 ``mvf_async_fifo``     eight entries of 73 bits (word, lost-before flag, lost-header count), Gray pointers, reset handshake
 ``mvf_ingest``         word decoder, track writer, 192-track cap, event drops and loss counts
-``mvf_config``         shadow registers, the 16-entry status queue and its ownership counts
+``mvf_config``         shadow registers, the 32-entry status queue and its ownership counts
 ``mvf_track_store``    buffers T0 and T1 (``fakeram7_256x34``), each with its settings snapshot and N
 ``mvf_sequencer``      fit start, copy of the settings and N, six passes, cuts and shift, counters, primary selection, event record
 ``mvf_track_delay``    the track's shift, cut result, z0, pT, pass flags and index on their way to the lanes and the weight store
@@ -218,7 +218,7 @@ bank and row             contents
 =======================  ====================================================================
 bank b, row 192 + 2m     vertex 4b+m: z in [31:16], S_w[23:8] in [15:0]
 bank b, row 193 + 2m     vertex 4b+m: S_p[35:12] in [23:0]
-bank 0, row 200          event number [31:16], N [15:8], status-word count [4:0]
+bank 0, row 200          event number [31:16], N [15:8], status-word count [5:0]
 bank 0, row 201          primary [31:28], fit cycles [27:16], longest turnaround [15:8], dropped events [7:0]
 bank 0, row 202          dropped tracks [11:0]
 =======================  ====================================================================
