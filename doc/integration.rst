@@ -6,6 +6,7 @@ It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz an
 It holds eight SRAM macros and 133,101 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
 These notes describe release 2.1, commit 51fc69d.
+Release 2.2 (commit f23c99a) changes only the status queue inside the block, with no change of ports, pins, outline or word formats. Its layout has not reached sign-off (``runs/release_f23c99a.rst``), so the layout figures and views below are those of release 2.1, whose queue has 16 entries. The behaviour at the ports is given by the interface document.
 The figures come from its release run ``release-51fc69d``, a ``make signoff`` of that commit in the clone of the earlier release run ``release-5835244``, which had built every stage up to detailed routing from a clean checkout, and from the whole sign-off run in it, unless another run is named. A clean ``make signoff`` of the commit from an empty ``build/`` (run ``clean-51fc69d``) gave the same databases and figures.
 The whole sign-off run ended SIGNOFF PASS in the ``func``, ``shift`` and ``capture`` modes, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.

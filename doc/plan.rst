@@ -444,7 +444,7 @@ Reference model
 
 The Python model in ``model/`` follows the arithmetic above to the bit and turns an input word sequence into the output word sequence.
 Its stream part has no timing, so it treats every accepted event as still in the block until the input pauses long enough for the block to empty.
-The case generator keeps each testbench run inside that assumption and refuses a case in which a status word could leave alone or with an event depending on latency.
+The case generator keeps each testbench run inside that assumption. It refuses a case in which a status word could leave alone or with an event depending on latency, and one in which the status queue could fill while words that the model takes to have left still wait for their event's header.
 The trailer's timing fields come from T and C of the cycle budget, which are kept as two constants in ``model/mvf_model.py``.
 
 We compare the fixed-point fit with a floating-point annealing on the same events.

@@ -1,19 +1,24 @@
 Testbench, coverage and mutants
 ===============================
 
-Run ``function_pt``: ``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_pt`` on the RTL and bench of commit 0dba91f, which keeps the lane's pT sum as three 12-bit blocks whose carries enter the next block one cycle later.
+The figures are from the function part of a local CI run on a clean clone of commit f23c99a (``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants``), with the RTL of the status queue of 32 entries and the bench runs ``config_burst`` and ``config_steady``.
+Lock was compared in the working checkout, where it passed on the same files.
 
 ==========================  ==========================================
 figure                      value
 ==========================  ==========================================
-bench runs                  9 of 9 pass, about 2 s of simulation in all
+bench runs                  11 of 11 pass, 2.8 s of simulation in all
 bench_event_cycles          1,441 (limit 1,530)
 bench_turnaround_cycles     40 (limit 48)
 line coverage               99.8% (1,066 of 1,068)
-branch coverage             98.3% (511 of 520)
+branch coverage             99.2% (516 of 520)
 mutants over all modules    27 of 30 caught (bar 26)
-mutants in control logic    18 of 20 caught (bar 14), 1 proved equivalent
+mutants in control logic    18 of 20 caught (bar 14)
 ==========================  ==========================================
+
+The queue's first draw, on commit 000a133, left survivor 90 beside the five below: bit 5 of the output unit's count of status words still to send, stuck at 0 while the count waits for room in the output's word buffer.
+Only an event that owns all 32 words sets that bit, and only a stall when its words are due shows the fault.
+``config_burst`` now sends such an event with ``out_ready`` high in one cycle of 20, and a copy of the RTL with the fault fails it (the header of event 0x809 comes ahead of its 32 words).
 
 The first draw, on commit 03aeecc, left seven survivors.
 Three were answered with new cases and are now caught:
@@ -24,7 +29,7 @@ Three were answered with new cases and are now caught:
 
 The next draw, run ``function`` on commit 0575dc8 before the shared delay line, gave 28 of 30 and 18 of 20 with survivors 12, 20, 98 and 108.
 The reset mutant of ``product_valid`` that was 20 there became 21 in run ``function_v2`` on commit b052ec5, which also added survivor 22 on the lane's new landing register for the last flag.
-This run leaves the same five survivors, with 21 and 22 four lines further down ``mvf_lane.sv`` than in ``function_v2``.
+Run ``function_pt`` on commit 0dba91f left the same five survivors, with 21 and 22 four lines further down ``mvf_lane.sv`` than in ``function_v2``, and so does this run.
 
 Not run here: simulation of the netlists (gatesim), which needs the final netlist.
 
