@@ -223,7 +223,10 @@ set_placement_padding -global \
 # edits that follow the moves. This session reads the worst func hold
 # 1.2 ps lower than sign-off on run release-5835244, and the removal of
 # the reset ports lower still, because the port delays count from a mean
-# clock arrival that it takes again.
+# clock arrival that it takes again with six scenes loaded. On the first
+# pass's result of run release-f23c99a it read the capture removal of
+# u_core_reset at -8.7 ps where sign-off read +4.8 ps, so a removal miss
+# on a reset port is left to sign-off.
 set setup_target 24.0
 set hold_target 8.0
 
@@ -274,15 +277,16 @@ for {set pass 1} {1} {incr pass} {
   global_route -start_incremental
 
   # REPAIR
-  # What the moves leave is mended by sizing and input swaps, and from the
-  # second pass on by buffers as well, since the pass after times their
-  # wires. A 3 ps hold margin covers only the edited nets.
-  repair_design
-  if {$worst_setup < $setup_target * 1e-12} {
-    repair_timing -setup -setup_margin $setup_target -sequence sizeup,swap -verbose
-    if {$pass > 1} {
-      repair_timing -setup -setup_margin $setup_target -verbose
-    }
+  # Setup is left to the threshold moves. On run release-f23c99a the
+  # resizer's sizing and input swaps, timed on unwired nets, estimated
+  # +16.8 ps where the moves had left +4.0 ps, and the routed result read
+  # -0.5 ps. Slew and capacitance are repaired only where they miss: in
+  # the second pass of that run repair_design stopped with RSZ-0074 on a
+  # net whose global route reached one of its three pins after the window
+  # routing, with no slew or capacitance miss to mend. A 3 ps hold margin
+  # covers only the edited nets.
+  if {$electrical > 0} {
+    repair_design
   }
   repair_timing -hold -hold_margin 3
   eco_summary "repaired $pass"
@@ -332,6 +336,14 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   set changed_nets [dict keys $changed]
+  if {$moves == 0 && $changed_nets eq ""} {
+    global_route -end_incremental -allow_congestion
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    eco_note "pass $pass changed nothing, the misses above are left to sign-off"
+    break
+  }
   eco_note "pass $pass: nets routed again: [llength $changed_nets]"
 
   # A few guides of the edited nets may overflow where the buffers went in.
