@@ -309,10 +309,11 @@ It meets these targets first by threshold moves, which need no routing. In the k
 Working from the worst endpoint, a setup move swaps a data cell of the path to LVT or the clock buffer of the capturing register to RVT. A hold move swaps a data cell to RVT or the clock buffer of the launching register to RVT.
 A move is kept only if it raises its endpoint, leaves the worst slack of its own check no lower, and keeps that of the other check at its value or its target. An endpoint that no move raises is left as it is.
 When nothing misses after the moves, the stage writes the database and says so in ``eco.rpt``.
-Otherwise it repairs slew and capacitance, then setup by sizing and input swaps, then hold with a 3 ps margin, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
-The resizer times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back. On run ``route-k9-r6-skew`` they took back 22 ps of setup on the one path that the first pass had mended, and a third pass stopped with RSZ-0074 in its slew repair, so the stage stops after two passes.
-On a copy of run ``release-5835244``'s routed database the resizer's own estimate was +21.2 ps of ``func`` setup where extraction gave +11.1 ps, and the threshold moves reached +24.1 ps with 15 setup and 7 hold swaps on the same database.
-No buffer is added for setup in the first pass, because its new net would be timed without any wire.
+Otherwise it repairs hold with a 3 ps margin, and slew and capacitance where they miss, places only the new and resized cells, and routes only the nets that the edits touched (``flow/eco_route.tcl``).
+The resizer times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back, and a pass that changes nothing ends the stage.
+Setup is left to the threshold moves. On a copy of run ``release-5835244``'s routed database the resizer's own estimate was +21.2 ps of ``func`` setup where extraction gave +11.1 ps, and the threshold moves reached +24.1 ps on the same database. On run ``release-f23c99a`` its sizing and input swaps estimated +16.8 ps where the moves had left +4.0 ps, and gave -0.5 ps once routed.
+A third pass on run ``route-k9-r6-skew``, and the second pass of run ``release-f23c99a``, stopped in the slew repair with RSZ-0074 on a net whose global route reached only some of its pins after the window routing. The second of these had no slew or capacitance miss to mend, so the repair now runs only on a miss, and the stage stops after two passes.
+The stage reads the removal of the reset ports lower than sign-off does, because their input delays count from a mean clock arrival that it takes again with six scenes loaded. On the first pass's result of run ``release-f23c99a`` it read the ``capture`` removal of the core reset synchronizer at -8.7 ps, and sign-off read +4.8 ps. Its hold target is therefore not a sign-off figure, and a removal miss on a reset port is left to sign-off.
 Every net of a new, moved or resized cell is routed again, and so is a net that changed pins on a cell that stayed, since an input swap keeps the cell where it is but exchanges its nets.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.
 The nets are routed by windows, each the box of its nets' guides and two gcells more on each side, with the cells within 1 um of it kept as obstacles.
