@@ -313,7 +313,7 @@ Otherwise it repairs hold with a 3 ps margin, and slew and capacitance where the
 The resizer times an edited net without any wire, so a second pass extracts the routed result and mends what the new wires took back, and a pass that changes nothing ends the stage.
 Setup is left to the threshold moves. On a copy of run ``release-5835244``'s routed database the resizer's own estimate was +21.2 ps of ``func`` setup where extraction gave +11.1 ps, and the threshold moves reached +24.1 ps on the same database. On run ``release-f23c99a`` its sizing and input swaps estimated +16.8 ps where the moves had left +4.0 ps, and gave -0.5 ps once routed.
 A third pass on run ``route-k9-r6-skew``, and the second pass of run ``release-f23c99a``, stopped in the slew repair with RSZ-0074 on a net whose global route reached only some of its pins after the window routing. The second of these had no slew or capacitance miss to mend, so the repair now runs only on a miss, and the stage stops after two passes.
-The stage reads the removal of the reset ports lower than sign-off does, because their input delays count from a mean clock arrival that it takes again with six scenes loaded. On the first pass's result of run ``release-f23c99a`` it read the ``capture`` removal of the core reset synchronizer at -8.7 ps, and sign-off read +4.8 ps. Its hold target is therefore not a sign-off figure, and a removal miss on a reset port is left to sign-off.
+The stage reads the removal of the reset ports lower than sign-off does, because their input delays count from a mean clock arrival that it takes again with six scenes loaded. On the first pass's result of run ``release-f23c99a`` it read the ``capture`` removal of the core reset synchronizer at -8.7 ps, and sign-off read +4.8 ps. Its hold target is therefore not a sign-off figure. The hold repair still buffers the reset path for that reading, which costs nothing that sign-off checks, since recovery on that path keeps more than 0.8 ns, and the stage then ends on its pass count.
 Every net of a new, moved or resized cell is routed again, and so is a net that changed pins on a cell that stayed, since an input swap keeps the cell where it is but exchanges its nets.
 A detailed route of the loaded database passes over the whole die again, and on run ``route-k9-r5`` it ran out of memory a fifth of the way through. The changed nets are therefore routed in a second process from DEF, with every other routed net held as special wiring of exactly its shapes, and their wires are copied back.
 The nets are routed by windows, each the box of its nets' guides and two gcells more on each side, with the cells within 1 um of it kept as obstacles.

@@ -225,8 +225,9 @@ set_placement_padding -global \
 # the reset ports lower still, because the port delays count from a mean
 # clock arrival that it takes again with six scenes loaded. On the first
 # pass's result of run release-f23c99a it read the capture removal of
-# u_core_reset at -8.7 ps where sign-off read +4.8 ps, so a removal miss
-# on a reset port is left to sign-off.
+# u_core_reset at -8.7 ps where sign-off read +4.8 ps. The hold repair
+# still buffers the reset path for that reading, which the recovery check
+# can afford, and the stage then ends on its pass count.
 set setup_target 24.0
 set hold_target 8.0
 
