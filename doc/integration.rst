@@ -3,15 +3,15 @@ mvf_fitter integration notes
 
 The block is the multi-vertex fitter of one Level-1 track trigger processor, built flat on ASAP7 without SLVT cells.
 It takes link words on ``clk_rx`` at 250 MHz, fits on ``clk_core`` at 850 MHz and sends its results on a 64-bit valid/ready stream.
-It holds eight SRAM macros and 133,101 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
+It holds eight SRAM macros and 138,442 cells (hand-off netlist) on an L-shaped outline, and its northeast corner is left to the chip for the timing receiver.
 
-These notes describe release 2.1, commit 51fc69d.
-Release 2.2 (commit f23c99a) changes only the status queue inside the block, with no change of ports, pins, outline or word formats. Its layout has not reached sign-off (``runs/release_f23c99a.rst``), so the layout figures and views below are those of release 2.1, whose queue has 16 entries. The behaviour at the ports is given by the interface document.
-The figures come from its release run ``release-51fc69d``, a ``make signoff`` of that commit in the clone of the earlier release run ``release-5835244``, which had built every stage up to detailed routing from a clean checkout, and from the whole sign-off run in it, unless another run is named. A clean ``make signoff`` of the commit from an empty ``build/`` (run ``clean-51fc69d``) gave the same databases and figures.
+These notes describe release 2.2, commit 7ee1bbb.
+The figures come from its release run ``release-7ee1bbb``, a ``make signoff`` of that commit from a clean checkout with an empty ``build/``, and from the whole sign-off run in it, unless another run is named.
 The whole sign-off run ended SIGNOFF PASS in the ``func``, ``shift`` and ``capture`` modes, and so did the run with the release bars. The limits that are not sign-off items are listed under Known limits below.
 The SRAM models are typical only, so figures on paths through a macro, and the power and IR figures, are estimates.
 
-Release 2.1 has the ports, pins, outline, function and port cycles of release 2.0 (commit d739149). It adds the capture mode, the planned ``scan_en`` tree and the test views, and its layout is new from the placement's repair on, so its timing views replace those of 2.0.
+Release 2.2 has the ports, pins, outline, word formats and constraints of release 2.1 (commit 51fc69d). Its status queue holds 32 words where 2.1's held 16, which changes what the block does with configuration packets at the stated event rate (the interface document, section Status words), and its layout is new from synthesis on, so its timing views replace those of 2.1.
+Release 2.1 added the capture mode, the planned ``scan_en`` tree and the test views to the ports, pins, outline, function and port cycles of release 2.0 (commit d739149).
 Release 2.0 had the ports, function and port cycles of release 1.1 (commit 008505a) on a smaller outline.
 
 Outline
@@ -32,14 +32,14 @@ core box               1.08, 1.08          304.722, 202.77
 
 The core has 747 rows of 0.27 um. Rows at and above y = 100.98 end at x = 121.23, one margin short of the notch.
 Nothing of the block lies in the notch. It has no rows, a hard placement blockage and routing obstructions on M1 to M9, and the routed floorplan check of the release run found no instance, row, pin, wire, via or supply shape inside it.
-The standard cells with taps take 17,936 um2, and with the macros 48.9% of the L.
+The standard cells with taps take 18,479 um2, and with the macros 50.1% of the L.
 
 We call the part of the L north of the notch's south edge the north column, and the part east of its west edge the east arm.
 
 - The weight store stands along the south edge in the southwest, as three mirrored pairs from x = 1.08 to 102.81 and y = 2.16 to 44.16.
 - The track store is a stacked pair on the west edge, and the FIFO sits in the channel between it and the west pins.
-- The registers of lanes 0 to 3 are centred west of the notch (x = 50 to 101, y = 99 to 117), and those of lanes 4 to 8 in the east arm (x = 166 to 236, y = 63 to 84).
-- The shared delay line of the track's attributes is centred at (93, 70), south of the inner corner, and the normalizer at (86, 169) in the north column.
+- The registers of lanes 0 to 3 are centred west of the notch and at its inner corner (x = 52 to 123, y = 102 to 120), and those of lanes 4 to 8 along the notch's south edge (x = 112 to 227, y = 62 to 88).
+- The shared delay line of the track's attributes is centred at (122, 51), south of the inner corner, the configuration at (247, 81) in the east arm, and the normalizer at (77, 173) in the north column.
 - The output unit sits at the south edge by its pins.
 
 ===========================  =================  ===============  ===========
@@ -101,12 +101,12 @@ The static drop in the sign-off run is worst at weight A, bank 1 (``u_weight_sto
 rail   drop at SS           limit   worst point
 =====  ===================  ======  ===========================
 VDD    2.37% (14.9 mV)      3%      (39.17, 23.33)
-VSS    2.63% (16.6 mV)      3%      (39.17, 22.94)
+VSS    2.63% (16.5 mV)      3%      (39.17, 22.94)
 =====  ===================  ======  ===========================
 
 If the chip feeds the block through other bumps, these figures do not hold, and the IR check has to be run again on the chip's feed points.
 Dynamic drop was not measured.
-Power on the sustained workload of the testbench (``test=workload``) is 70.4 mW at SS, of which 43.4 mW is counted in the SRAMs. Its activity comes from a simulation without cell delays, so glitch power is not included.
+Power on the sustained workload of the testbench (``test=workload``) is 70.8 mW at SS, of which 43.4 mW is counted in the SRAMs. Its activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
 ------
@@ -116,8 +116,8 @@ The figures in this table are the sign-off figures with extracted parasitics.
 ============  =========  ========  =======================  ======================  ==========================
 clock         frequency  period    uncertainty              mean arrival SS/TT/FF   port registers at SS
 ============  =========  ========  =======================  ======================  ==========================
-``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.430/0.321/0.259 ns    within 15.1 ps (limit 58.8)
-``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.160/0.115/0.091 ns    within 13.7 ps (limit 200)
+``clk_core``  850 MHz    1.176 ns  setup 35 ps, hold 8 ps   0.431/0.323/0.262 ns    within 7.3 ps (limit 58.8)
+``clk_rx``    250 MHz    4.000 ns  setup 120 ps, hold 8 ps  0.160/0.115/0.090 ns    within 12.0 ps (limit 200)
 ============  =========  ========  =======================  ======================  ==========================
 
 The mean arrival is each register's clock latency, midway between early and late, averaged over the clock's registers without the clock gates and macros.
@@ -126,7 +126,7 @@ Our clock report, which takes the late arrival alone, reads 0.461 and 0.174 ns a
 
 The two clocks are asynchronous in mission mode and need no phase or frequency relation. No port belongs to both clocks, and the chip times no path between them at the boundary.
 Inside, they meet only at the FIFO, whose Gray pointers cross through two-flop synchronizers, and at the reset handshake.
-``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers (2,575 in all), and the 82 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built. ``clk_rx`` has 8 clock gates.
+``clk_core`` enters at the north edge next to the notch and drives a BUFx16f at the port, and ``clk_rx`` enters at the west edge. Both trees are built from LVT buffers (2,833 in all), and the 98 clock gates of ``clk_core`` are balanced against its ungated registers after the tree is built. ``clk_rx`` has 8 clock gates.
 
 Resets
 ------
@@ -175,13 +175,13 @@ The worst slack of each port group in mission mode (ns, setup at SS and hold at 
 =========================  ==========  ==========
 ports                      setup       hold
 =========================  ==========  ==========
-``rx_valid``               +1.921      +0.021
-``rx_data``                +1.898      +0.009
-``out_ready``              +0.138      +0.084
-``out_valid``              +0.293      +0.070
-``out_data``               +0.448      +0.045
-``scan_in``                +0.896      not checked
-``rst_core_n``             +0.812      not checked
+``rx_valid``               +1.899      +0.026
+``rx_data``                +1.884      +0.008
+``out_ready``              +0.157      +0.021
+``out_valid``              +0.299      +0.084
+``out_data``               +0.438      +0.055
+``scan_in``                +0.919      not checked
+``rst_core_n``             +0.831      not checked
 =========================  ==========  ==========
 
 The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise and fall):
@@ -189,17 +189,17 @@ The clock-to-output of ``out_data[0]`` from ``clk_core`` in the views (ps, rise 
 ======  ================  ================
 view    smallest load     5 fF
 ======  ================  ================
-SS      540.9, 541.5      553.3, 552.0
-TT      396.0, 396.6      403.8, 403.5
-FF      313.2, 313.6      318.5, 318.7
+SS      550.4, 551.0      562.8, 561.5
+TT      410.2, 410.7      418.0, 417.7
+FF      330.9, 331.3      336.2, 336.3
 ======  ================  ================
 
 Scan test
 ---------
 
-All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,203 or 1,204 flops (14,442 in all), and one load takes 1,204 shift cycles.
+All flip-flops except those of the reset synchronizers are scan flip-flops. They form 12 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,280 or 1,281 flops (15,364 in all), and one load takes 1,281 shift cycles.
 The ASAP7 scan flip-flop has only a QN output, and the data inverts at each cell of a chain.
-The 637 ``clk_rx`` flops sit at the head of chain 10, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_10``. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
+The 637 ``clk_rx`` flops sit at the head of chain 9, which passes into ``clk_core`` once through a lockup latch, ``scan_lockup_9``. The latch is open while ``clk_rx`` is low and holds the last ``clk_rx`` bit for half a cycle.
 ``scan_out`` is ANDed with ``test_mode`` and is 0 in mission mode.
 
 The chain description ``mvf_fitter_scan_chains.txt`` is written from the final database. Its first lines explain the format. Each chain has a header line with its ports, cell count, the inversions between the last cell and ``scan_out`` and the polarity at ``scan_out``, and one line follows for each cell in shift order with its instance, master, clock, shifting edge, the inversions in front of it and its polarity against the ``scan_in`` bit. The lockup latch has a line of its own in its place. ``make check-views`` traces every chain again in the hand-off netlist and compares it with the description.
@@ -207,7 +207,7 @@ The chain description ``mvf_fitter_scan_chains.txt`` is written from the final d
 A pattern is applied at the tester's 100 MHz:
 
 #. Set ``test_mode`` to 1 and hold it, which bypasses the reset synchronizers so that the reset ports act directly, and hold both resets high, because a reset would clear the chains.
-#. Set ``scan_en`` to 1, which also opens all clock gates, and run both clocks from one source, in phase at the pins, for 1,204 shift cycles.
+#. Set ``scan_en`` to 1, which also opens all clock gates, and run both clocks from one source, in phase at the pins, for 1,281 shift cycles.
 #. Drop ``scan_en`` after the last shift edge.
 #. Pulse one clock once, ``clk_core`` or ``clk_rx``, never both. The flip-flops of that clock take their D inputs, except behind a clock gate whose enable is 0, and the other clock's flip-flops keep their bits.
 #. Raise ``scan_en`` after the capture edge, and shift the result out while the next pattern is loaded.
@@ -219,9 +219,9 @@ That budget counts from the mean register arrival of ``clk_core``, so the window
 ======  ===============  =====================================  ===================================
 corner  t\ :sub:`core`   least lead before the capture edge     least hold after the capture edge
 ======  ===============  =====================================  ===================================
-SS      0.430            5.570                                  0.430
-TT      0.321            5.679                                  0.321
-FF      0.259            5.741                                  0.259
+SS      0.431            5.569                                  0.431
+TT      0.323            5.677                                  0.323
+FF      0.262            5.738                                  0.262
 ======  ===============  =====================================  ===================================
 
 Here t\ :sub:`core` is the mean register arrival of ``clk_core`` in the release run, and the lead is 10 − 4.0 − t\ :sub:`core`.
@@ -230,16 +230,16 @@ The block's own need at its pins is smaller. The ``capture`` Liberty views give 
 ======  ==================  =================  ==================  =================
 corner  setup to clk_core   hold to clk_core   setup to clk_rx     hold to clk_rx
 ======  ==================  =================  ==================  =================
-SS      0.282               0.173              0.357               -0.133
-TT      0.237               0.129              0.266               -0.112
-FF      0.208               0.103              0.218               -0.097
+SS      0.210               0.175              0.377               -0.146
+TT      0.151               0.121              0.278               -0.121
+FF      0.127               0.093              0.227               -0.103
 ======  ==================  =================  ==================  =================
 
 ``scan_en`` must therefore not change at the same moment as the clock edge at the pins. A chip that passes the tester's edges straight to the pins has to give ``scan_en`` at least the hold above after the capture edge, and the sign-off window, which the tester's usual timing (``scan_en`` changed in the middle of a cycle) leaves far behind.
 
-``scan_en`` drives one root buffer at its port, and a tree of 588 buffers reaches the 14,532 SE pins of scan flip-flops and clock gates at depths 5 to 7, planned by location in the flow. Its insertion delay from the port runs from 0.252 to 0.575 ns at SS and from 0.149 to 0.398 ns at FF, and the worst slew at an SE pin is 164 ps at SS (``make scan-en-report``).
+``scan_en`` drives one root buffer at its port, and a tree of 591 buffers reaches the 15,470 SE pins of scan flip-flops and clock gates at depths 5 and 6, planned by location in the flow. Its insertion delay from the port runs from 0.288 to 0.501 ns at SS and from 0.175 to 0.337 ns at FF, and the worst slew at an SE pin is 145 ps at SS (``make scan-en-report``).
 
-The shift mode has +0.912 ns of setup at SS, +0.007 ns of hold and +0.010 ns of removal at FF, and the capture mode the same worst figures, with +5.046 ns of setup at SS and +0.108 ns of hold at FF from ``scan_en`` to the SE pins (+0.313 ns of hold into the ``clk_rx`` flip-flops and +0.192 ns into the clock gates).
+The shift mode has +0.914 ns of setup at SS, +0.006 ns of hold and +0.019 ns of removal at FF, and the capture mode the same worst figures, with +5.025 ns of setup at SS and +0.119 ns of hold at FF from ``scan_en`` to the SE pins (+0.323 ns of hold into the ``clk_rx`` flip-flops and +0.193 ns into the clock gates).
 The scan shift simulation passes through all 12 chains, and the capture simulation passes with 16 random patterns for each clock (``runs/scan_capture.rst`` gives what it covers and what it misses).
 
 Hand-off views
@@ -286,25 +286,25 @@ Nothing fails in the whole sign-off run of the release. The items below are limi
 ======================  =======================================================  ====================================================
 item                    figure                                                   notes
 ======================  =======================================================  ====================================================
-setup margin            +24.1 ps at SS in func, from                             2.0% of the period, and 5.6 ps more than release
-                        ``g_lane[1].u_lane.weight_shift_1[4]``                   2.0. TT and FF have +0.268 and +0.340 ns
-                        to ``weight_product[32]``
-hold margin             +7.4 ps at FF, the same scan hop in every mode,          the timing ECO aims at 8 ps on its own timing,
-                        and +10.0 ps of removal                                  which reads this hop at least 0.6 ps higher
-cell count              114,167 cells after synthesis, against about 50,000      at K = 9, and 133,101 in the hand-off netlist.
+setup margin            +4.0 ps at SS in func, from                              0.3% of the period (release 2.1: +24.1 ps). The
+                        ``g_lane[6].u_lane.u_exp.fraction_q[5]``                 capturing leaf is reached 61 ps before the
+                        to ``u_exp.g[16]``                                       launching one. TT and FF have +0.273 and +0.338 ns
+hold margin             +5.8 ps at FF in every mode, lane 7's                    release 2.1: +7.4 ps
+                        ``weight_combined[13]`` to ``sum_w[13]``, and +18.6 ps
+                        of removal
+cell count              117,460 cells after synthesis, against about 50,000      at K = 9, and 138,442 in the hand-off netlist.
                         in the specification                                     The sign-off size check passes
-normalizer placement    registers centred at (86, 169) in the north column       about 67 um north and 36 um west of the inner
-                                                                                 corner of the L. Every path through it has more
-                                                                                 than 0.5 ns of setup
+normalizer placement    registers centred at (77, 173) in the north column       about 71 um north and 45 um west of the inner
+                                                                                 corner of the L. The worst path into or out of
+                                                                                 its registers has +25.9 ps of setup at SS
 DRC and LVS coverage    the DRC deck ran on 131 of the die's 651 windows         both checks take the SRAMs as their LEF pins, and
                                                                                  LVS traces the metal to the cells' pins without
                                                                                  device extraction, since the kit has no LVS deck.
                                                                                  The chip's DRC and LVS cover the rest
-routing memory          43.0 GB (41.0 GiB) of the machine's 47 GiB on 7          above the 40 GB aimed at. It is the router's own
-                        threads, 1 h 15 min                                      data, and limits a rebuild of the block, not the
-                                                                                 views
+routing memory          45.0 GB (42.9 GiB) of the machine's 47 GiB on 7          It is the router's own data, and limits a rebuild
+                        threads, 2 h 40 min                                      of the block, not the views
 SRAM models             typical Liberty only                                     paths through the macros, power and IR drop are
                                                                                  estimates
 ======================  =======================================================  ====================================================
 
-The release run's record gives each stage's time and memory, and the run record "pT sum in blocks" the closure of ``route-k9-r9``, whose global placement the release run repeats.
+The release run's record gives each stage's time and memory.

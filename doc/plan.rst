@@ -230,7 +230,7 @@ The first synthesis at K = 12 gave 156,546 cells and 22,668 flip-flops, three ti
 Each lane carries about 1,700 flip-flops, mostly the track's z0, pT and index on their way to the weight stage and g waiting for 1/Z, and its five multipliers and three accumulators.
 The specification allows K from 9 to 12 with eight macros, and we take K = 9, the value nearest the plan.
 The planned size is therefore about 123,000 cells after synthesis (run ``place-k9-split``), within the ceiling of 100,000 cells times 1.5 that synthesis may reach.
-With the delay line that all lanes share (``mvf_track_delay``) and the pT sum in blocks, synthesis gives 114,167 standard cells and 14,448 flip-flops, against 121,978 and 19,038 before (the area breakdown record gives both by unit for the shared line alone).
+With the delay line that all lanes share (``mvf_track_delay``) and the pT sum in blocks, synthesis gives 114,167 standard cells and 14,448 flip-flops, against 121,978 and 19,038 before (the area breakdown record gives both by unit for the shared line alone). The status queue of 32 entries brings them to 117,460 and 15,370.
 Each lane now holds about 990 flip-flops, of which g waiting for 1/Z is the largest group (153), and its multipliers and accumulators are most of its logic.
 
 Clocks and resets
@@ -256,7 +256,7 @@ The eight SRAM clock pins are taken off before the tree is built and joined afte
 
 A BUFx16f sits at the ``clk_core`` port. The tree builder puts its root buffers at the middle of the tree, and without it the port drove 34 fF of wire to them, with 149 ps of delay and 327 ps of slew at SS against the library's 320 ps. That delay lies on no pin of the tree, so the common-path credit could not take back its 5% derates. The buffer took the mean register arrival at SS from 568 to 489 ps at the placement estimate (run ``route-k9-r6-skew``).
 
-``clk_core`` has 82 clock gates (73 in release 1.1, and one for each lane's pT sum blocks), and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
+``clk_core`` has 98 clock gates, one for each of the 32 status queue entries (82 with 16 entries, and 73 in release 1.1 before each lane's pT sum blocks got one), and the tree builder balances the gated subtrees against the register tree only coarsely, 115 to 130 ps apart.
 ``flow/clock_balance.tcl`` therefore moves each gate after the tree is built. A gate whose registers are late on average takes its clock from an earlier net of the register tree within 80 um, and an early gate gets buffers in front of it, until the mean arrival at its registers is within 8 ps of the ungated registers' mean.
 Sign-off holds every clock pin to 60 ps of slew at TT, a corner that the flow does not time. Run ``route-k9-r5`` had 69.6 ps on 4 pins of one lane 0 leaf.
 The tree builder's own clustering (10 sinks within 50 um) left leaves up to 45 um long, whose slew is mostly wire, so that the TT figure is about 0.93 of the SS one (run ``route-k9-r6``, placement estimate). Leaves are therefore kept within 30 um (``CTS_CLUSTER_DIAMETER``).
@@ -332,7 +332,7 @@ In the ``shift`` mode both clocks run at 100 MHz in phase, ``scan_en`` and ``tes
 
 A pattern is loaded, captured and unloaded at the tester's 100 MHz, with ``test_mode`` at 1 and both resets high throughout:
 
-1. ``scan_en`` is 1, and both clocks pulse together for 1,204 shift cycles, which fill the longest chain.
+1. ``scan_en`` is 1, and both clocks pulse together for 1,281 shift cycles, which fill the longest chain.
 2. ``scan_en`` falls after the last shift edge.
 3. One clock, ``clk_core`` or ``clk_rx``, pulses once. Every flip-flop of that clock takes its D input, except behind a clock gate whose enable is 0, and the other clock's flip-flops keep their bits.
 4. ``scan_en`` rises after the capture edge, and the next load shifts the captured bits out.
@@ -348,7 +348,7 @@ Port budgets count from the mean register arrival of ``clk_core``, which lies t\
 
 A chip that passes the tester's edges straight to the pins must keep ``scan_en`` within that window. With release 2.0's tree, t\ :sub:`core` is 0.405, 0.302 and 0.243 ns at SS, TT and FF, which gives a lead of 5.595 ns and a hold of 0.405 ns at SS, and 0.243 ns at FF. The integration notes give the figures of the released layout and the block's own need from the ``capture`` Liberty views.
 
-``scan_en`` reaches 14,442 scan flip-flops and 90 clock gates. The general repair strung that net into one chain of up to 67 buffers (run ``route-k9-r9``), 3.5 ns long at SS, whose first seven SE pins hung on the port and missed hold by up to 32 ps in ``capture``.
+``scan_en`` reaches every scan flip-flop and clock gate, 15,364 and 106 in release 2.2. On run ``route-k9-r9`` the general repair strung that net into one chain of up to 67 buffers, 3.5 ns long at SS, whose first seven SE pins hung on the port and missed hold by up to 32 ps in ``capture``.
 The flow therefore plans the tree before the placement's repair (``flow/scan_enable_tree.tcl``). It finds the SE pins on the port's net by query, splits them by location into groups of at most 32 within 60 um, each with a BUFx6f at its centre, groups those buffers 8 at a time within twice the span of the level below with BUFx12f, and ends in one root buffer at the port, so that the port drives a single input. The repair that follows adds repeaters on the longest branch wires and holds Liberty's slew limit.
 The flow buffers its ports before global placement, ahead of the stitching, so the stitching puts a BUFx2 at each ``scan_in`` and ``scan_out`` port itself. Run ``route-k9-r5`` had none, and sign-off found 19 scan ports that met a flop or gate directly.
 

@@ -41,6 +41,8 @@ release-5835244   5835244, clean checkout           GDS, whole sign-off    +0.00
 release-51fc69d   51fc69d, threshold moves in ECO   GDS, whole sign-off    +0.024 SO   0 SO        +0.007 SO   0          0    17,588 SO
 clean-51fc69d     51fc69d, clean checkout           GDS, whole sign-off    +0.024 SO   0 SO        +0.007 SO   0          0    17,588 SO
 release-f23c99a   f23c99a, status queue of 32       timing ECO, stopped    -0.004 EX   not read    -0.018 EX   0          not  17,958 synth
+eco-7ee1bbb       7ee1bbb, ECO in f23c99a's clone   GDS, whole sign-off    +0.004 SO   0 SO        +0.006 SO   0          0    18,315 SO
+release-7ee1bbb   7ee1bbb, clean checkout           GDS, whole sign-off    +0.004 SO   0 SO        +0.006 SO   0          0    18,315 SO
 ================  ================================  =====================  ==========  ==========  ==========  =========  ===  =====================
 
-Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), the first whole sign-off run (``signoff_r4m.rst``), the rebuild on the frozen outline with its sign-off, the supply straps and the timing ECO (``route_k9_r5.rst``), the rebuild with the closure fixes, judged at global routing, with its clock fixes (``route_k9_r6.rst``), the late capture of the top partial products and the split clock leaves (``route_k9_r7.rst``), the release run from a clean checkout (``release_008505a.rst``), the area breakdown of release 1.1 (``area_breakdown.rst``), the first run of the shared delay line with the detailed router's memory (``route_k9_r8.rst``), the pT sum in blocks (``route_k9_r9.rst``), the release run of 2.0 from a clean checkout (``release_d739149.rst``, reports in ``release_d739149_reports.rst``), the scan capture simulation (``scan_capture.rst``), the test views and their check (``test_views.rst``), the first release run of 2.1, whose first attempt stopped in the pass after global routing and whose ``func`` setup missed 2.0's floor (``release_5835244.rst``, reports in ``release_5835244_reports.rst``), the release run of 2.1 with the threshold moves in the timing ECO (``release_51fc69d.rst``, reports in ``release_51fc69d_reports.rst``), and the first release run of 2.2 with the status queue of 32 entries, which stopped in the timing ECO (``release_f23c99a.rst``).
+Records: first synthesis and the choice of K (``first_synthesis.rst``), the first placements and the scan-swap exception fault (``first_placement.rst``), the lane multiplies (``lane_products.rst``), the testbench's coverage and mutants (``verification.rst``), the clock trees and global routing (``clock_tree.rst``), the synthesis delay target and placement repair (``place_repair.rst``), the scan shift simulation (``scan_shift.rst``), detailed routing (``detailed_route.rst``), the first whole sign-off run (``signoff_r4m.rst``), the rebuild on the frozen outline with its sign-off, the supply straps and the timing ECO (``route_k9_r5.rst``), the rebuild with the closure fixes, judged at global routing, with its clock fixes (``route_k9_r6.rst``), the late capture of the top partial products and the split clock leaves (``route_k9_r7.rst``), the release run from a clean checkout (``release_008505a.rst``), the area breakdown of release 1.1 (``area_breakdown.rst``), the first run of the shared delay line with the detailed router's memory (``route_k9_r8.rst``), the pT sum in blocks (``route_k9_r9.rst``), the release run of 2.0 from a clean checkout (``release_d739149.rst``, reports in ``release_d739149_reports.rst``), the scan capture simulation (``scan_capture.rst``), the test views and their check (``test_views.rst``), the first release run of 2.1, whose first attempt stopped in the pass after global routing and whose ``func`` setup missed 2.0's floor (``release_5835244.rst``, reports in ``release_5835244_reports.rst``), the release run of 2.1 with the threshold moves in the timing ECO (``release_51fc69d.rst``, reports in ``release_51fc69d_reports.rst``), the first release run of 2.2 with the status queue of 32 entries, which stopped in the timing ECO (``release_f23c99a.rst``), and the release run of 2.2, with the same ECO first resumed in that run's clone (``release_7ee1bbb.rst``, reports in ``release_7ee1bbb_reports.rst``).

@@ -3,6 +3,7 @@ Testbench, coverage and mutants
 
 The figures are from the function part of a local CI run on a clean clone of commit f23c99a (``signoff run signoff/mvf_fitter.toml --only lock,design,bench,coverage,mutants``), with the RTL of the status queue of 32 entries and the bench runs ``config_burst`` and ``config_steady``.
 Lock was compared in the working checkout, where it passed on the same files.
+The whole sign-off run of the release, ``release-7ee1bbb``, gave the same figures, and its bench on the synthesized and the final netlist passed all 11 runs from three random starts and from all ones.
 
 ==========================  ==========================================
 figure                      value
