@@ -76,7 +76,7 @@ Sign-off figures come from the whole `signoff run ... --record` in the three mod
 
 ## Status
 
-Release 2.2 (commit 7ee1bbb) is signed off: run `release-7ee1bbb` ended SIGNOFF PASS with every own check, and `signoff run --release` passed. Its record, views and reports are in `runs/release_7ee1bbb.rst` and `runs/release_7ee1bbb_reports.rst`, and the integration notes describe it.
+Release 2.2 (commit 7ee1bbb) is signed off: run `release-7ee1bbb` ended SIGNOFF PASS with every own check, and `signoff run --release` passed. Its record and report excerpt are `runs/release_7ee1bbb.rst` and `runs/release_7ee1bbb_reports.rst`, `make views` builds its hand-off views, and the integration notes describe it.
 
 Closed in release 2.2:
 
@@ -95,7 +95,7 @@ Open in release 2.2:
 - detailed routing took 2 h 39 min 34 s and peaked at 45.0 GB (42.9 GiB of the machine's 47 GiB) on 7 threads, so nothing else can run beside it. The same routing took 1 h 58 min in run `release-f23c99a`, with the same result,
 - the capture simulation cannot see a stuck SE at 2,471 gated flip-flops whose gates the random patterns never opened at the right time, at the 260 masked SRAM data registers, or at 18 of the 106 clock gates (`runs/scan_capture.rst`),
 - the `capture` Liberty constraints leave out the sign-off's derates and uncertainty, about 10% on the `scan_en` figures, as the func views do (`runs/test_views.rst`). The chain description lists no buffers on the scan paths, and the check's rule that a chain changes clock only at a lockup latch has not been seen to fail,
-- CI takes about the 20 minutes aimed at when nothing runs beside it, and more when something does: 31 min 7 s on a clean clone of commit 8d04faa with an empty HOME and only the system's PATH, beside the global routing and the start of detailed routing of the release run, and 23 min 3 s on a clean clone of f23c99a beside a placement and clock tree. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization,
+- CI takes longer than the 20 minutes aimed at: 25 min 16 s on a clean clone of commit 7a93d3d with an empty HOME and only the system's PATH, with nothing beside it, and 31 min 7 s on a clean clone of 8d04faa beside the global routing and the start of detailed routing of the release run. Most of it is the flow from synthesis to the legal placement. The floorplan check cannot move to the global placement, where cells still lie in the notch before legalization,
 - the cell count is about 117,000 after synthesis against the planned 50,000, at K = 9.
 
 ## Building and testing
